@@ -1,0 +1,171 @@
+Design review
+=============
+
+The plan was reviewed before design work by reading it against the
+requirements, the kit's memory views and the sign-off command's help, and a
+second set of cases was worked through the plan later. Each row gives the
+failing case, its severity, the fix or the reason for none, and the test or
+run that covers it. Bench runs are named by their plusargs, and the test
+inside a run by the name that the bench prints.
+
+Findings on the plan
+--------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Row
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - A rule's own restart overwrote its start offset: ``[a-z]+ing`` on
+       "sing" reported start 3, and ``aa`` on "aa" start 1.
+     - serious
+     - A register keeps its value while a local activation carries a live
+       attempt, and takes the current offset only on a start with none.
+     - model test ``test_restart_keeps_start``; bench ``+test=offsets``
+       (``restart``)
+   * - R2
+     - A start could not cross an engine boundary: a 20-byte literal at
+       states 50 to 69 reported another rule's start.
+     - serious
+     - A handed-over activation loads the predecessor's register value. The
+       order of a handed-over start is given in the interface page.
+     - bench ``+test=offsets`` (``handover_forward``,
+       ``handover_backward``, ``handover_order``)
+   * - R3
+     - One spare queue entry could not hold two trailers while
+       ``m_axis_tready`` was low.
+     - serious
+     - A document starts only when its trailer entry is reserved. Records
+       drop when no unreserved entry is left, and are counted.
+     - bench ``+test=trailers`` (``backpressure``)
+   * - R4
+     - One tile's image load stalled the whole input stream, and the other
+       five fell to 0.8 to 0.94 byte per cycle.
+     - serious
+     - Feed FIFOs of 10 beats, derived in the specification, loads only when
+       needed, and the credit outputs of row S4.
+     - bench ``+test=workload`` and ``+test=credits``
+   * - R5
+     - A document could not end without a byte, so a beat with
+       ``s_axis_tkeep`` all zero, or an empty document, lost its trailer.
+     - serious
+     - A ``feed_null`` transfer carries only the end of a document.
+     - bench ``+test=trailers`` (``null_end``, ``empty``)
+   * - R6
+     - Both images need one class table, which has no image bit.
+     - serious
+     - Both images are compiled onto one class table, and an image change
+       alters only the configuration words.
+     - bench ``+test=images`` (``alternate``)
+   * - R7
+     - The north-west quadrant held about 91% against 41 and 44% in the
+       others.
+     - serious
+     - Engines split 3, 2 and 3, class SRAMs at the bends, image store and
+       queue by the inner corner.
+     - the tile's placement run with the per-quadrant figures of the
+       floorplan check
+   * - R8
+     - The IR split gave the top too little, because each rail's bumps are
+       twice as far apart as a same-rail grid.
+     - serious
+     - 2.0% for the top and 0.4% for a tile at virus power.
+     - not run yet: the top's grid on the real bump sites, and sign-off's
+       IR check at both levels
+   * - R9
+     - More than 8 engines cannot be built with 36 SRAMs.
+     - serious
+     - ``ENGINES`` stays at 8 and can only go down. A shortfall in cells
+       corrects the planned size.
+     - the cell count of the first synthesis in the run records
+   * - R10
+     - The tile had no source for its number in the rule ID.
+     - minor
+     - The hub fills in the tile bits.
+     - bench ``+test=workload`` (records of every tile)
+   * - R11
+     - A 16 MiB document's byte count overflowed 24 bits.
+     - minor
+     - The trailer's count has 25 bits.
+     - model test ``test_count_width``; bench ``+test=offsets``
+       (``long_count``)
+   * - R12
+     - Bytes in flight could be lost at an image change.
+     - minor
+     - A lossless valid and ready feed with a skid buffer, and the first
+       transfer of a document accepted only after the load.
+     - bench ``+test=images`` (``back_to_back_load``)
+   * - R13
+     - Utilization has two readings, over the L and over the bounding box.
+     - minor
+     - The floorplan check measures over the L's core, and the documents
+       say which figure is which.
+     - the floorplan check on the placed tile
+
+Second set of cases
+-------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Row
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - S1
+     - Rule ``ab`` on "aab": the plan's rule kept the dead start 0 because
+       state ``a`` had been active, and reported 0 to 2 instead of 1 to 2.
+     - serious
+     - Fixed. A register keeps its value only when a local activation
+       carries an attempt. A start with no such activation loads the
+       current offset.
+     - model test ``test_dead_attempt``; bench ``+test=offsets``
+       (``dead_attempt``)
+   * - S2
+     - A rewritten image that is already loaded was not loaded again, and a
+       core reset left the old configuration in use.
+     - serious
+     - Fixed. A loaded-image valid bit, cleared by core reset, BIST and any
+       ring write to the loaded image's words.
+     - bench ``+test=images`` (``rewrite_loaded``)
+   * - S3
+     - A per-engine order matrix cannot rank a start handed over from
+       another engine against local ones, so the leftmost match can be lost.
+     - serious
+     - Open. A tile-wide order over all 64 registers (2,016 bits and a
+       16-way row copy per register) was judged too large for this pass.
+       The interface page states the rule that the design follows, and the
+       case is listed as a known limit.
+     - bench ``+test=offsets`` (``handover_order``), which checks the
+       stated rule, not the leftmost match
+   * - S4
+     - Repeated image loads on one tile held the shared ``s_axis_tready``
+       low and starved the other five to 0.89 byte per cycle.
+     - serious
+     - Fixed. ``s_axis_credit[5:0]`` pulses once for each beat that leaves
+       a feed FIFO, so a source can send only what a FIFO can take.
+     - bench ``+test=credits``
+   * - S5
+     - The ring input had no ready, so words sent just after a reset, or
+       while the core was in reset, were lost or misread.
+     - serious
+     - Fixed. ``ring_in_ready`` stays low until the master, every node and
+       the core behind them are out of reset, and while a command is in
+       flight.
+     - bench ``+test=reset_ring`` and ``+test=reset_core`` (first access
+       after reset)
+   * - S6
+     - Records of back-to-back documents could land on the wrong side of a
+       trailer.
+     - serious
+     - Fixed. Records carry a document tag, and the arbiter writes all of
+       a document's records, then its trailer, then the next document's
+       records. Drops count in their own document.
+     - bench ``+test=trailers`` (``boundary``)
