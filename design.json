@@ -61,7 +61,14 @@
     "plusargs": [
       "+test=workload",
       "+test=virus",
-      "+test=bist"
+      "+test=bist",
+      "+test=match",
+      "+test=images",
+      "+test=stall",
+      "+test=b2b",
+      "+test=ring",
+      "+test=reset",
+      "+test=sweep"
     ]
   },
   "spec": "doc/specification.rst",

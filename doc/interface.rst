@@ -40,10 +40,11 @@ A core reset alone (``rst_n`` low, ``ring_rst_n`` high) has this effect:
 * Every document in progress is abandoned. Beats in the feed FIFOs, bytes in
   the tiles and records in the queues are lost, and no trailer is sent for an
   abandoned document.
-* ``s_axis_tready`` and ``m_axis_tvalid`` are low from the second ``clk`` edge
-  after ``rst_n`` falls until the reset ends. No ``s_axis_credit`` pulse is
-  given in that time, and every tile's credit count returns to the feed FIFO
-  depth (10 beats).
+* ``s_axis_tready`` and ``m_axis_tvalid`` are low from the fourth rising edge
+  of ``clk`` after ``rst_n`` falls until the reset ends. No ``s_axis_credit``
+  pulse is given in that time, and every tile's credit count returns to the
+  feed FIFO depth (10 beats). A transfer in the first four cycles can be
+  accepted and is then lost.
 * The loaded-image valid bit of every tile is cleared, so the next document
   loads its image. The class SRAMs and the image store keep their contents.
 * The ring keeps running. ``ring_in_ready`` is low while the core is in reset.
@@ -54,8 +55,9 @@ A core reset alone (``rst_n`` low, ``ring_rst_n`` high) has this effect:
 A ring reset alone (``ring_rst_n`` low, ``rst_n`` high) has this effect:
 
 * The ring master and every ring node return to idle, and every node register
-  returns to its reset value. ``ring_out_valid`` is low and ``ring_in_ready``
-  is low.
+  returns to its reset value. ``ring_out_valid`` and ``ring_in_ready`` are low
+  from the fourth rising edge of ``ring_clk`` after ``ring_rst_n`` falls until
+  the reset ends. A word accepted in the first four cycles is lost.
 * A command in flight is lost. If it had already reached the core, the
   memory access or BIST start is completed there, but no response is sent.
 * Scanning goes on. Documents, records and the output stream are unaffected.
@@ -371,10 +373,20 @@ set. Header format:
 After the data word of a command is accepted, ``ring_in_ready`` stays low until
 the last word of its response has left on ``ring_out``. One command is in
 flight at a time. A command for all tiles is carried out by each tile in turn
-along the chain and answered by tile 5. A command for node 7, or for an
-address that a node does not have, is answered with the error bit set and
-data zero. The data word of a response holds the register's value after the
-command.
+along the chain, and the ring master answers it when it comes back from tile
+5. A command for node 7, or for an address that a node does not have, is
+answered with the error bit set and data zero. The header of a response is
+the command's header with the response bit set, and its data word holds the
+register's value after the command (tile 5's for a command to all tiles). The
+error bit of an answer to all tiles is set if any tile set it.
+
+Writes to read-only registers are ignored. ``MEM_CMD`` values other than 1
+and 2 and ``BIST_CTRL`` values other than 1 do nothing. A ``MEM_CMD`` with
+``MEM_SEL`` of 5 to 7 is answered with the error bit, does no access and
+leaves ``MEM_ADDR`` as it was. An image store read leaves ``MEM_DATA4`` to
+``MEM_DATA7`` as they were. A register command is answered 12 ``ring_clk``
+cycles after its data word is accepted, and the same command to all tiles
+22 cycles after.
 
 Each tile's ring node has these registers:
 
@@ -439,7 +451,7 @@ Built-in self-test
 
 A BIST start runs March C- (w0; up r0 w1; up r1 w0; down r0 w1; down r1 w0;
 r0) on all six SRAMs of the tile in parallel, at the core clock. It takes
-about 3,100 cycles. Each SRAM's fail flag is set when any read differs from
+2,563 cycles. Each SRAM's fail flag is set when any read differs from
 the expected word. All SRAM contents are zero afterwards, and the
 loaded-image valid bit is clear, so the class table and the images must be
 written again.
@@ -529,6 +541,7 @@ A tile's ring node takes a command whose node field is 0, or 6 for all tiles,
 and passes every other command on with the node field less one (6 and 7 are
 passed on unchanged). Responses are passed on unchanged. A node forwards a
 word one ``ring_clk`` cycle after it arrives. A node answers a command for it
-after the command's data word has arrived, and a node that takes a command for
-all tiles passes it on only after it has carried it out, so that tile 5's
-response means that all six are done.
+two cycles after the command's data word has arrived, once any core access
+is done. A node that takes a command for all tiles carries it out first and
+then passes it on, still as a command, with its own error bit ORed into the
+header, so the command's return to the master means that all six are done.

@@ -1,4 +1,4 @@
-// Bayburt-REX shared sizes
+// Bayburt-REX package
 package rex_pkg;
 
   // sizing parameter of a tile, 4 to 8 with the planned memories

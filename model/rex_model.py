@@ -1,0 +1,476 @@
+#!/usr/bin/env python3
+# Bayburt-REX reference model
+
+from dataclasses import dataclass, field
+
+TILES = 6
+ENGINES = 8
+ENGINE_STATES = 64
+STATES = ENGINES * ENGINE_STATES
+REGISTERS = 8
+CLASS_SRAMS = 4
+IMAGE_WORDS = 128
+QUEUE_WORDS = 128
+
+OFFSET_MASK = (1 << 24) - 1
+COUNT_MASK = (1 << 25) - 1
+DROP_LIMIT = (1 << 24) - 1
+STATE_MASK = (1 << STATES) - 1
+ENGINE_MASK = [((1 << ENGINE_STATES) - 1) << (ENGINE_STATES * e) for e in range(ENGINES)]
+
+# configuration word of a state
+WINDOW_BITS = 0xFF
+GLOBAL_SELECT = 1 << 8
+LISTEN = 1 << 9
+DRIVE = 1 << 10
+START = 1 << 11
+ACCEPT = 1 << 12
+REGISTER_SHIFT = 13
+
+# ring header and node registers
+NODE_ALL = 6
+NODE_MASTER = 7
+RING_WRITE = 1 << 12
+RING_RESPONSE = 1 << 11
+RING_ERROR = 1 << 10
+REG_STATUS = 0x00
+REG_MEM_SEL = 0x01
+REG_MEM_ADDR = 0x02
+REG_MEM_CMD = 0x03
+REG_BIST_CTRL = 0x04
+REG_BIST_RESULT = 0x05
+REG_MEM_DATA0 = 0x10
+MEM_IMAGE = 4
+
+
+def ring_header(node, write, address):
+    return (node << 13) | (RING_WRITE if write else 0) | (address & 0xFF)
+
+
+def record_word(tile, image, state, start, end):
+    return ((tile & 7) << 61) | ((image & 1) << 60) | ((state & 0x1FF) << 48) \
+        | ((start & OFFSET_MASK) << 24) | (end & OFFSET_MASK)
+
+
+def trailer_word(tile, image, dropped, count):
+    return ((tile & 7) << 61) | ((image & 1) << 60) | (min(dropped, DROP_LIMIT) << 25) | (count & COUNT_MASK)
+
+
+def decode_record(word):
+    return {"tile": word >> 61, "image": (word >> 60) & 1, "state": (word >> 48) & 0x1FF,
+            "start": (word >> 24) & OFFSET_MASK, "end": word & OFFSET_MASK}
+
+
+def decode_trailer(word):
+    return {"tile": word >> 61, "image": (word >> 60) & 1, "dropped": (word >> 25) & DROP_LIMIT,
+            "count": word & COUNT_MASK}
+
+
+@dataclass
+class Match:
+    offset: int
+    engine: int
+    state: int
+    start: int
+    end: int
+
+
+class Rules:
+    """Bit masks of one image, laid out for the state update."""
+
+    def __init__(self, configs):
+        assert len(configs) == STATES
+        self.configs = list(configs)
+        self.window = [0] * 8
+        self.window_local = [0] * 8
+        self.window_cross = [0] * 8
+        self.listen = [0, 0]
+        self.drive = [0, 0]
+        self.start = 0
+        self.accept = 0
+        self.register = [(word >> REGISTER_SHIFT) & 7 for word in configs]
+        self.register_mask = [[0] * REGISTERS for _ in range(ENGINES)]
+        for state, word in enumerate(configs):
+            bit = 1 << state
+            engine = state // ENGINE_STATES
+            for w in range(8):
+                if word >> w & 1:
+                    self.window[w] |= bit
+                    predecessor = state - 6 + w
+                    if 0 <= predecessor < STATES and predecessor // ENGINE_STATES != engine:
+                        self.window_cross[w] |= bit
+                    else:
+                        self.window_local[w] |= bit
+            line = 1 if word & GLOBAL_SELECT else 0
+            if word & LISTEN:
+                self.listen[line] |= bit
+            if word & DRIVE:
+                self.drive[line] |= bit
+            if word & START:
+                self.start |= bit
+            if word & ACCEPT:
+                self.accept |= bit
+            self.register_mask[engine][self.register[state]] |= bit
+
+
+def shifted(active, w):
+    """Bit s is set when the predecessor s - 6 + w is active."""
+    if w < 6:
+        return (active << (6 - w)) & STATE_MASK
+    if w == 6:
+        return active
+    return active >> 1
+
+
+def bits(value):
+    while value:
+        low = value & -value
+        yield low.bit_length() - 1
+        value ^= low
+
+
+def scan(rules, classes, data):
+    """Matches of one document: one per engine and offset with an active accepting state."""
+    active = 0
+    offsets = [[0] * REGISTERS for _ in range(ENGINES)]
+    # order key of the last new value: (offset, handed-over 0 or start 1, register)
+    stamps = [[(-1, 0, r) for r in range(REGISTERS)] for _ in range(ENGINES)]
+    matches = []
+    for k, byte in enumerate(data):
+        cls = classes[byte]
+        if not active and not (cls & rules.start):
+            continue
+
+        local = 0
+        cross = 0
+        for w in range(8):
+            if rules.window[w]:
+                pred = shifted(active, w)
+                local |= pred & rules.window_local[w]
+                cross |= pred & rules.window_cross[w]
+        glob = 0
+        for line in (0, 1):
+            driven = active & rules.drive[line]
+            if driven:
+                for e in range(ENGINES):
+                    if driven & ENGINE_MASK[e]:
+                        glob |= rules.listen[line] & ENGINE_MASK[e]
+
+        new_active = cls & (local | cross | glob | rules.start)
+        local_set = cls & (local | glob)
+        handed_set = cls & cross
+        start_set = cls & rules.start
+
+        new_offsets = [row[:] for row in offsets]
+        for e in range(ENGINES):
+            em = ENGINE_MASK[e]
+            if not ((local_set | handed_set | start_set) & em):
+                continue
+            handed_value = None
+            if handed_set & em:
+                handed_value = handed_over(rules, active, handed_set & em, offsets)
+            for r in range(REGISTERS):
+                rm = rules.register_mask[e][r]
+                if local_set & rm:
+                    continue
+                if handed_set & rm:
+                    new_offsets[e][r] = handed_value
+                    stamps[e][r] = (k, 0, r)
+                elif start_set & rm:
+                    new_offsets[e][r] = k & OFFSET_MASK
+                    stamps[e][r] = (k, 1, r)
+        offsets = new_offsets
+        active = new_active
+
+        accepting = active & rules.accept
+        if not accepting:
+            continue
+        for e in range(ENGINES):
+            here = accepting & ENGINE_MASK[e]
+            if not here:
+                continue
+            used = [r for r in range(REGISTERS) if here & rules.register_mask[e][r]]
+            first = min(used, key=lambda r: stamps[e][r])
+            chosen = here & rules.register_mask[e][first]
+            state = (chosen & -chosen).bit_length() - 1
+            matches.append(Match(k, e, state, offsets[e][first], k & OFFSET_MASK))
+    return matches
+
+
+def handed_over(rules, active, receivers, offsets):
+    """Offset handed into an engine: from the lowest active predecessor of a receiving state."""
+    best = None
+    for state in bits(receivers):
+        word = rules.configs[state]
+        for w in range(8):
+            predecessor = state - 6 + w
+            if word >> w & 1 and 0 <= predecessor < STATES \
+                    and predecessor // ENGINE_STATES != state // ENGINE_STATES \
+                    and active >> predecessor & 1:
+                if best is None or predecessor < best:
+                    best = predecessor
+    return offsets[best // ENGINE_STATES][rules.register[best]]
+
+
+def lower_drop_bound(offsets, slack=20):
+    """Fewest drops possible when the record arbiter writes one record a cycle.
+
+    offsets holds the offset of every record of a document. Records made in a
+    window of W cycles beyond W plus the engines' record places and the
+    arbiter's registers (slack) are dropped, however the queue is read.
+    """
+    if not offsets:
+        return 0
+    counts = {}
+    for k in offsets:
+        counts[k] = counts.get(k, 0) + 1
+    best = 0
+    total = 0
+    lowest = None
+    for k in sorted(counts):
+        key = total - k
+        lowest = key if lowest is None else min(lowest, key)
+        total += counts[k]
+        best = max(best, total - k - lowest - 1 - slack)
+    return best
+
+
+def zero_drop_safe(events, share=1 / 8, service=10, queue_room=100):
+    """True when a tile's record stream can lose no record.
+
+    events lists (slot, engine) in scan order, with engine None for a trailer,
+    where slot counts the tile's bytes from the first document on. Each record
+    is taken to wait up to service cycles behind the one before it in its
+    engine, and the queue to drain at share records a cycle.
+    """
+    finish = {}
+    pending = {}
+    entries = []
+    for slot, engine in events:
+        if engine is None:
+            entries.append(slot + service)
+            continue
+        waiting = [t for t in pending.get(engine, []) if t > slot]
+        if len(waiting) >= 2:
+            return False
+        done = max(slot, finish.get(engine, slot)) + service
+        finish[engine] = done
+        pending[engine] = waiting + [done]
+        entries.append(done)
+    entries.sort()
+    leaves = []
+    last = None
+    for time in entries:
+        last = time + 1 / share if last is None else max(time, last) + 1 / share
+        leaves.append(last)
+    start = 0
+    for index, time in enumerate(entries):
+        while leaves[start] <= time:
+            start += 1
+        if index - start + 1 > queue_room:
+            return False
+    return True
+
+
+@dataclass
+class DocumentResult:
+    tile: int
+    image: int
+    count: int
+    matches: list
+    records: list = field(default_factory=list)
+    trailer: int = 0
+
+    @property
+    def offsets(self):
+        return [m.offset for m in self.matches]
+
+
+class Tile:
+    """Memories and loaded-image state of one tile."""
+
+    def __init__(self, number):
+        self.number = number
+        self.image_store = [0] * (2 * IMAGE_WORDS)
+        self.class_srams = [[0] * 256 for _ in range(CLASS_SRAMS)]
+        self.loaded_valid = False
+        self.loaded_image = 0
+        self.bist_done = False
+        self.bist_fail = 0
+        self._rules_cache = {}
+
+    def write_memory(self, select, address, value):
+        address &= 0xFF
+        if select < CLASS_SRAMS:
+            self.class_srams[select][address] = value & ((1 << 128) - 1)
+        elif select == MEM_IMAGE:
+            self.image_store[address] = value & ((1 << 64) - 1)
+            if self.loaded_valid and address // IMAGE_WORDS == self.loaded_image:
+                self.loaded_valid = False
+
+    def read_memory(self, select, address):
+        address &= 0xFF
+        if select < CLASS_SRAMS:
+            return self.class_srams[select][address]
+        if select == MEM_IMAGE:
+            return self.image_store[address]
+        return 0
+
+    def bist(self):
+        self.image_store = [0] * (2 * IMAGE_WORDS)
+        self.class_srams = [[0] * 256 for _ in range(CLASS_SRAMS)]
+        self.loaded_valid = False
+        self.bist_done = True
+        self.bist_fail = 0
+
+    def core_reset(self):
+        self.loaded_valid = False
+
+    def configs(self, image):
+        words = self.image_store[image * IMAGE_WORDS:(image + 1) * IMAGE_WORDS]
+        return [(words[s // 4] >> (16 * (s % 4))) & 0xFFFF for s in range(STATES)]
+
+    def classes(self):
+        return [sum(self.class_srams[n][v] << (128 * n) for n in range(CLASS_SRAMS)) for v in range(256)]
+
+    def rules(self, image):
+        configs = tuple(self.configs(image))
+        if configs not in self._rules_cache:
+            self._rules_cache[configs] = Rules(configs)
+        return self._rules_cache[configs]
+
+    def status(self):
+        return 1 | (int(self.loaded_valid) << 1) | (self.loaded_image << 2) | (int(self.bist_done) << 4)
+
+    def document(self, data, image):
+        matches = scan(self.rules(image), self.classes(), data)
+        self.loaded_valid = True
+        self.loaded_image = image
+        result = DocumentResult(self.number, image, len(data), matches)
+        result.records = [record_word(self.number, image, m.state, m.start, m.end) for m in matches]
+        result.trailer = trailer_word(self.number, image, 0, len(data))
+        return result
+
+
+class RingNode:
+    """Registers of one tile's ring node."""
+
+    def __init__(self, tile):
+        self.tile = tile
+        self.reset()
+
+    def reset(self):
+        self.select = 0
+        self.address = 0
+        self.data = [0] * 8
+
+    def word(self):
+        return sum(d << (16 * i) for i, d in enumerate(self.data))
+
+    def access(self, write, address, value):
+        """(error, data) of one command."""
+        tile = self.tile
+        if address == REG_STATUS and not write:
+            return False, tile.status()
+        if address == REG_MEM_SEL:
+            if write:
+                self.select = value & 7
+            return False, self.select
+        if address == REG_MEM_ADDR:
+            if write:
+                self.address = value & 0xFF
+            return False, self.address
+        if address == REG_MEM_CMD:
+            if write and value == 1:
+                tile.write_memory(self.select, self.address, self.word())
+                self.address = (self.address + 1) & 0xFF
+            elif write and value == 2:
+                word = tile.read_memory(self.select, self.address)
+                lanes = 4 if self.select == MEM_IMAGE else 8
+                for i in range(lanes):
+                    self.data[i] = (word >> (16 * i)) & 0xFFFF
+                self.address = (self.address + 1) & 0xFF
+            return False, 0
+        if address == REG_BIST_CTRL:
+            if write and value & 1:
+                tile.bist()
+            return False, 0
+        if address == REG_BIST_RESULT and not write:
+            return False, (tile.bist_fail & 0x3F) | (int(tile.bist_done) << 8)
+        if REG_MEM_DATA0 <= address < REG_MEM_DATA0 + 8:
+            if write:
+                self.data[address - REG_MEM_DATA0] = value & 0xFFFF
+            return False, self.data[address - REG_MEM_DATA0]
+        return True, 0
+
+
+class Top:
+    """Six tiles behind the input stage, the output merge and the ring."""
+
+    def __init__(self):
+        self.tiles = [Tile(t) for t in range(TILES)]
+        self.nodes = [RingNode(tile) for tile in self.tiles]
+
+    def ring(self, header, data):
+        """Response (header, data) to a command."""
+        node = header >> 13
+        write = bool(header & RING_WRITE)
+        address = header & 0xFF
+        if node == NODE_MASTER:
+            error, value = True, 0
+        elif node == NODE_ALL:
+            for ring_node in self.nodes:
+                error, value = ring_node.access(write, address, data)
+        else:
+            error, value = self.nodes[node].access(write, address, data)
+        response = (header & 0xF0FF) | RING_RESPONSE | (RING_ERROR if error else 0)
+        return response, (0 if error else value)
+
+    def ring_reset(self):
+        for node in self.nodes:
+            node.reset()
+
+    def core_reset(self):
+        for tile in self.tiles:
+            tile.core_reset()
+
+    def document(self, tile, data, image):
+        return self.tiles[tile].document(bytes(data), image)
+
+
+def beats(data, keep_pattern=(0xFFFF,), null_last=False):
+    """Split a document into (keep, lanes) beats, lanes as a list of 16 bytes or None."""
+    data = bytes(data)
+    result = []
+    position = 0
+    index = 0
+    if not data:
+        return [(0, [None] * 16)]
+    while position < len(data):
+        mask = keep_pattern[index % len(keep_pattern)]
+        index += 1
+        lanes = [None] * 16
+        keep = 0
+        for lane in range(16):
+            if mask >> lane & 1 and position < len(data):
+                lanes[lane] = data[position]
+                keep |= 1 << lane
+                position += 1
+        result.append((keep, lanes))
+        if index > 16 * len(data) + 16:
+            raise ValueError("keep pattern carries no byte")
+    if null_last:
+        result.append((0, [None] * 16))
+    return result
+
+
+def xorshift_fill(length, seed, table):
+    """Filler bytes shared with the testbench's generator."""
+    state = seed & 0xFFFFFFFF or 1
+    out = bytearray()
+    for _ in range(length):
+        state ^= (state << 13) & 0xFFFFFFFF
+        state ^= state >> 17
+        state ^= (state << 5) & 0xFFFFFFFF
+        out.append(table[state & 15])
+    return bytes(out)

@@ -1,0 +1,235 @@
+# Reference model tests
+import pathlib
+import sys
+
+import pytest
+
+ROOT = pathlib.Path(__file__).resolve().parent.parent
+sys.path.insert(0, str(ROOT / "model"))
+
+import gen_cases  # noqa: E402
+from rex_model import (REG_MEM_ADDR, REG_MEM_CMD, REG_MEM_DATA0, REG_MEM_SEL, REG_STATUS, RING_ERROR,  # noqa: E402
+                       Rules, Tile, Top, beats, decode_record, decode_trailer, lower_drop_bound, record_word,
+                       ring_header, scan, trailer_word, xorshift_fill, zero_drop_safe)
+from rex_rules import RuleSet, parse  # noqa: E402
+
+
+def run(rules, data, image=0):
+    """(state, start, end) of every match of one document."""
+    return [(m.state, m.start, m.end) for m in scan(Rules(rules.images[image]), classes(rules), data)]
+
+
+def classes(rules):
+    table = [0] * 256
+    for state, members in enumerate(rules.classes):
+        for byte in members or ():
+            table[byte] |= 1 << state
+    return table
+
+
+# the design review's hand-worked cases
+def test_plus_then_literal_starts_at_the_first_letter():
+    rules = RuleSet()
+    states = rules.rule(0, "[a-z]+ing", 0)
+    assert run(rules, b"sing") == [(states[-1], 0, 3)]
+
+
+def test_repeated_letter_keeps_the_leftmost_start():
+    rules = RuleSet()
+    states = rules.rule(0, "aa", 0)
+    assert run(rules, b"aa") == [(states[-1], 0, 1)]
+
+
+def test_failed_attempt_gives_way_to_a_new_start():
+    rules = RuleSet()
+    states = rules.rule(0, "ab", 0)
+    assert run(rules, b"aab") == [(states[-1], 1, 2)]
+
+
+def test_forward_crossing_reports_its_own_start():
+    rules = RuleSet()
+    literal = bytes(range(0x80, 0x94))
+    states = rules.rule(0, literal, 54)
+    assert states[-1] // 64 == 1
+    assert run(rules, b"zz" + literal) == [(states[-1], 2, 21)]
+
+
+def test_reverse_crossing_reports_its_own_start():
+    rules = RuleSet()
+    literal = bytes(range(0xA0, 0xB4))
+    states = rules.rule(0, literal, 329, step=-1)
+    assert states[0] // 64 == 5 and states[-1] // 64 == 4
+    assert run(rules, b"zzzzz" + literal) == [(states[-1], 5, 24)]
+
+
+def test_local_start_before_the_handover_wins_over_the_leftmost():
+    rules = RuleSet()
+    literal = bytes(range(0xE0, 0xF4))
+    crossing = rules.rule(0, literal, 438)
+    suffix = rules.rule(0, literal[5:], 470)
+    # the handover into engine 7 comes at offset 10, after the suffix started at 5
+    assert run(rules, literal) == [(suffix[-1], 5, 19)]
+    assert crossing[10] == 448
+
+
+def test_handover_before_the_local_start_keeps_the_leftmost():
+    rules = RuleSet()
+    literal = bytes(range(0xC0, 0xD4))
+    crossing = rules.rule(0, literal, 54)
+    rules.rule(0, literal[12:], 80)
+    assert run(rules, literal) == [(crossing[-1], 0, 19)]
+
+
+def test_earliest_register_among_several_accepting_states():
+    rules = RuleSet()
+    cat = rules.rule(0, "CAT", 150)
+    rules.rule(0, "AT", 155)
+    rules.rule(0, "T", 159)
+    assert run(rules, b"CAT") == [(cat[-1], 0, 2)]
+
+
+def test_same_cycle_starts_rank_by_register_number():
+    rules = RuleSet()
+    rules.rule(0, "XY", 170, registers={2: 6})
+    low = rules.rule(0, "[XZ]Y", 174, registers={2: 5})
+    assert run(rules, b"XY") == [(low[-1], 0, 1)]
+
+
+def test_lowest_accepting_state_of_the_chosen_register():
+    rules = RuleSet()
+    q = rules.rule(0, "QRS", 162)
+    register = rules.images[0][q[0]] >> 13
+    rules.state(0, q[-1] + 1, b"ST", window=[q[1]], accept=True, register=register)
+    assert run(rules, b"QRS") == [(q[-1], 0, 2)]
+    assert run(rules, b"QRT") == [(q[-1] + 1, 0, 2)]
+
+
+def test_global_line_links_distant_states():
+    rules = RuleSet()
+    states = rules.rule(0, "gl~ob", 20, gap=19)
+    assert states == [20, 21, 40, 41]
+    assert run(rules, b"xglobx") == [(41, 1, 4)]
+    assert run(rules, b"gl ob") == []
+
+
+def test_lowest_predecessor_wins_a_double_handover():
+    rules = RuleSet()
+    rules.state(0, 60, b"ab", window=[60], start=True, register=1)
+    rules.state(0, 62, b"b", start=True, register=2)
+    rules.state(0, 64, b"c", window=[60, 62], accept=True, register=0)
+    # registers 1 and 2 hold starts 0 and 1 when both states hand over at offset 2
+    assert run(rules, b"abc") == [(64, 0, 2)]
+
+
+def test_virus_reports_every_engine_every_byte():
+    rules = RuleSet()
+    for state in range(512):
+        rules.state(0, state, range(256), start=True, accept=True, register=state % 8)
+    matches = run(rules, bytes(10))
+    assert len(matches) == 80
+    assert {(s // 64, start, end) for s, start, end in matches} == {(e, k, k) for e in range(8) for k in range(10)}
+    assert all(s % 64 == 0 for s, _, _ in matches)
+
+
+# records and bounds
+def test_record_and_trailer_fields():
+    word = record_word(5, 1, 0x1FF, 0x123456, 0xABCDEF)
+    assert decode_record(word) == {"tile": 5, "image": 1, "state": 0x1FF, "start": 0x123456, "end": 0xABCDEF}
+    trailer = trailer_word(3, 1, 1 << 30, 1 << 24)
+    assert decode_trailer(trailer) == {"tile": 3, "image": 1, "dropped": (1 << 24) - 1, "count": 1 << 24}
+
+
+def test_drop_bound():
+    assert lower_drop_bound([]) == 0
+    assert lower_drop_bound(list(range(100))) == 0
+    assert lower_drop_bound([k for k in range(100) for _ in range(8)], slack=20) == 800 - 100 - 20
+
+
+def test_zero_drop_analysis():
+    sparse = [(10 * k, k % 8) for k in range(50)]
+    assert zero_drop_safe(sparse)
+    dense = [(k, 0) for k in range(50)]
+    assert not zero_drop_safe(dense)
+
+
+def test_beat_shapes():
+    assert beats(b"") == [(0, [None] * 16)]
+    shaped = beats(b"abcde", keep_pattern=(0x0003, 0x0000, 0x8001))
+    assert [keep for keep, _ in shaped] == [0x0003, 0x0000, 0x8001, 0x0001]
+    assert [keep for keep, _ in beats(b"x" * 16, null_last=True)] == [0xFFFF, 0x0000]
+
+
+def test_filler_is_repeatable():
+    table = bytes(range(16))
+    assert xorshift_fill(64, 7, table) == xorshift_fill(64, 7, table)
+    assert set(xorshift_fill(256, 3, table)) <= set(table)
+
+
+# images, memories and ring registers
+def test_image_words_and_class_words_round_trip():
+    rules = RuleSet()
+    rules.rule(0, "ab", 5)
+    rules.rule(1, "cd", 300)
+    tile = Tile(2)
+    for (select, address), value in rules.memory_words().items():
+        tile.write_memory(select, address, value)
+    result = tile.document(b"xabcd", 0)
+    assert result.records == [record_word(2, 0, 6, 1, 2)]
+    assert tile.document(b"xabcd", 1).records == [record_word(2, 1, 301, 3, 4)]
+    assert result.trailer == trailer_word(2, 0, 0, 5)
+
+
+def test_write_to_the_loaded_image_clears_the_valid_bit():
+    tile = Tile(0)
+    tile.document(b"", 1)
+    assert tile.status() & 0x6 == 0x6
+    tile.write_memory(4, 3, 0)
+    assert tile.status() & 0x6 == 0x6
+    tile.write_memory(4, 128 + 3, 0)
+    assert tile.status() & 0x2 == 0
+
+
+def test_ring_registers_and_errors():
+    top = Top()
+    _, value = top.ring(ring_header(1, True, REG_MEM_SEL), 0xFFFF)
+    assert value == 7
+    _, value = top.ring(ring_header(1, True, REG_MEM_ADDR), 0x12FF)
+    assert value == 0xFF
+    top.ring(ring_header(1, True, REG_MEM_SEL), 2)
+    top.ring(ring_header(1, True, REG_MEM_DATA0 + 7), 0xBEEF)
+    header, value = top.ring(ring_header(1, True, REG_MEM_CMD), 1)
+    assert value == 0 and not header & RING_ERROR
+    assert top.tiles[1].class_srams[2][0xFF] == 0xBEEF << 112
+    assert top.ring(ring_header(1, False, REG_MEM_ADDR), 0)[1] == 0
+    for node, address in [(7, REG_STATUS), (0, 0x06), (3, 0x18), (6, 0xFF)]:
+        header, value = top.ring(ring_header(node, False, address), 0)
+        assert header & RING_ERROR and value == 0
+    top.ring(ring_header(6, True, REG_MEM_ADDR), 0x55)
+    assert all(node.address == 0x55 for node in top.nodes)
+
+
+def test_builder_refuses_bad_layouts():
+    rules = RuleSet()
+    rules.rule(0, "ab", 0)
+    with pytest.raises(ValueError):
+        rules.rule(1, "xy", 0)
+    with pytest.raises(ValueError):
+        rules.rule(0, "a~b", 60, gap=8)
+    for n in range(7):
+        rules.rule(0, "q", 100 + 2 * n)
+    rules.rule(0, "q", 120)
+    with pytest.raises(ValueError):
+        rules.rule(0, "q", 122)
+    assert parse("[a-c]+~x") == [(frozenset(b"abc"), True, False), (frozenset(b"x"), False, True)]
+
+
+# generated files
+def test_cases_are_up_to_date(tmp_path):
+    gen_cases.build(tmp_path)
+    committed = ROOT / "tests" / "cases"
+    names = sorted(path.name for path in tmp_path.glob("*.hex"))
+    assert names == sorted(path.name for path in committed.glob("*.hex"))
+    for name in names:
+        assert (tmp_path / name).read_text() == (committed / name).read_text(), f"{name} is stale: run model/gen_cases.py"
+    runs = [line for line in (ROOT / "tb" / "bench_runs.txt").read_text().splitlines() if line and line[0] != "#"]
+    assert sorted(runs) == sorted(f"+test={name[:-4]}" for name in names)
