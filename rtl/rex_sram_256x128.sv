@@ -1,0 +1,36 @@
+// Class SRAM wrapper, 256 x 128
+module rex_sram_256x128 (
+  input  logic         clk,
+  input  logic         bist_select,
+  input  logic         func_ce,
+  input  logic         func_we,
+  input  logic [7:0]   func_addr,
+  input  logic [127:0] func_wdata,
+  input  logic         bist_ce,
+  input  logic         bist_we,
+  input  logic [7:0]   bist_addr,
+  input  logic [127:0] bist_wdata,
+  output logic [127:0] rdata
+);
+
+  logic ce;
+  logic we;
+  logic [7:0] addr;
+  logic [127:0] wdata;
+
+  // select the BIST or the functional port
+  assign ce = bist_select ? bist_ce : func_ce;
+  assign we = bist_select ? bist_we : func_we;
+  assign addr = bist_select ? bist_addr : func_addr;
+  assign wdata = bist_select ? bist_wdata : func_wdata;
+
+  fakeram_256x128 u_macro (
+    .rd_out (rdata),
+    .addr_in(addr),
+    .we_in  (we),
+    .wd_in  (wdata),
+    .clk    (clk),
+    .ce_in  (ce)
+  );
+
+endmodule
