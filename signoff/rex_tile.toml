@@ -30,6 +30,36 @@ sdc = ["constraints/rex_tile_shift.sdc"]
 name = "bist"
 sdc = ["constraints/rex_tile_bist.sdc"]
 
+# port budgets: both sides of a tile port are registered, so each side takes
+# half of the period after the setup uncertainty
+[[timing.port]]
+name = "*"
+modes = ["func", "bist"]
+input_ns = [0.0, 0.441]
+output_ns = [0.0, 0.441]
+driver = "BUFx2_ASAP7_75t_L"
+load_ff = 5.0
+
+[[timing.port]]
+name = "ring_*"
+modes = ["func", "bist"]
+input_ns = [0.0, 1.9865]
+output_ns = [0.0, 1.9865]
+
+[[timing.port]]
+name = "scan_*[15]"
+modes = ["func", "bist"]
+input_ns = [0.0, 1.9865]
+output_ns = [0.0, 1.9865]
+
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.0, 4.0]
+output_ns = [0.0, 4.0]
+driver = "BUFx2_ASAP7_75t_L"
+load_ff = 5.0
+
 # scan is stitched in the layout
 [[inserted]]
 hold = { scan_en = 0 }

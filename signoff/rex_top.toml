@@ -41,3 +41,30 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flip-flops are swapped in and stitched after synthesis"
+
+# ports that the specification's budgets leave out
+[[timing.port]]
+name = "ring_in_ready"
+modes = ["func", "bist"]
+output_ns = [0.0, 1.6]
+
+[[timing.port]]
+name = "scan_in[15]"
+modes = ["func", "bist"]
+input_ns = [0.0, 1.6]
+
+[[timing.port]]
+name = "scan_in*"
+modes = ["func", "bist"]
+input_ns = [0.0, 0.41]
+
+[[timing.port]]
+name = "scan_out*"
+modes = ["func", "bist"]
+output_ns = [0.0, 0.455]
+
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.0, 4.0]
+output_ns = [0.0, 4.0]

@@ -1,0 +1,3 @@
+# Tile constraints, functional mode
+set tile_mode func
+source constraints/rex_tile_common.tcl

@@ -1,0 +1,3 @@
+# Top constraints, memory BIST
+set top_mode bist
+source constraints/rex_top_common.tcl

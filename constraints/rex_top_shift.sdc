@@ -1,0 +1,3 @@
+# Top constraints, scan shift
+set top_mode shift
+source constraints/rex_top_common.tcl

@@ -1,0 +1,43 @@
+# Tile layout settings
+
+# outline
+# The side is a multiple of 2.16 um, so that rows, sites and the M4 and M5 tracks all fit the notch edges.
+set tile_size 194.4
+set core_margin 1.08
+set site asap7sc7p5t
+
+# macros
+set macro_halo {2.16 1.08}
+set engine_strip 32.4
+set macro_x_step 0.054
+set macro_y_step 0.048
+
+# pins
+set notch_west_layer M4
+set notch_north_layer M5
+set pin_pitch 0.48
+set pin_length 0.3
+
+# taps
+set tap_cell TAPCELL_ASAP7_75t_L
+set tap_distance 24
+
+# power grid
+set rail_width 0.018
+# The M5 pitch is the one over the engines. The SRAM columns get every other strap.
+set m5_strap {width 0.12 spacing 0.072 pitch 5.4 offset 0.3}
+set m6_strap {width 0.288 spacing 0.096 pitch 5.4 offset 0.513}
+set bus_gap 10.8
+set supply_pin_layer M6
+
+# routing
+set signal_layers M2-M6
+set notch_keepout_layers {M1 M2 M3 M4 M5 M6}
+set notch_keepout_gap 0.2
+
+# placement
+set glue_band 10.8
+set place_density 0.68
+set utilization_target 0.62
+# The clock tree and repair add 7 to 10 points after placement, which the limit keeps under 82%.
+set utilization_limit 0.72

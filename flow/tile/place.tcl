@@ -1,0 +1,76 @@
+# Tile placement
+source flow/tile/setup.tcl
+
+# fence each quadrant's engines for a first pass, so that the chain runs around the L
+# A fenced region is closed to all other cells, so the fences leave a band along the notch edges
+# for the rest of the tile. The fences go again before the timing-driven pass, which starts from
+# this placement and lets the feed and record logic move beside the SRAMs and the pins.
+set block [ord::get_db_block]
+set members {}
+set others 0.0
+foreach inst [$block getInsts] {
+    if {[$inst isFixed]} {
+        continue
+    }
+    if {[regexp {^gen_engine\[(\d+)\]\.} [string map {\\ ""} [$inst getName]] -> engine]} {
+        dict lappend members $engine $inst
+    } else {
+        set master [$inst getMaster]
+        set others [expr {$others + [ord::dbu_to_microns [$master getWidth]] * [ord::dbu_to_microns [$master getHeight]]}]
+    }
+}
+
+# size the band for the other cells at the placement density, with a quarter to spare, along both
+# notch edges less the image store and the queue that stand on them
+set half [expr {$tile_size / 2}]
+set m $core_margin
+set edges [expr {2 * $half}]
+foreach macro {u_config.u_image.u_macro u_record.u_queue.u_macro} {
+    set box [[$block findInst $macro] getBBox]
+    set edges [expr {$edges - [ord::dbu_to_microns [expr {max([$box getDX], [$box getDY])}]]}]
+}
+set band [expr {max($glue_band, ceil(1.25 * $others / $place_density / $edges / 1.08) * 1.08)}]
+puts "engine fences leave a band of $band um for [format %.0f $others] um2 of other cells"
+set quadrants [list \
+    south_west {0 1 2} [list $m $m [expr {$half - $m - $band}] $half] \
+    north_west {3 4} [list $m $half $half [expr {$tile_size - $m}]] \
+    north_east {5 6 7} [list $half [expr {$half + $m + $band}] [expr {$tile_size - $m}] [expr {$tile_size - $m}]]]
+set regions {}
+foreach {name engines box} $quadrants {
+    set region [odb::dbRegion_create $block $name]
+    $region setRegionType INCLUSIVE
+    odb::dbBox_create $region {*}[lmap value $box { ord::microns_to_dbu $value }]
+    set group [odb::dbGroup_create $region $name]
+    foreach engine $engines {
+        foreach inst [dict get $members $engine] {
+            $group addInst $inst
+        }
+    }
+    lappend regions $region $group
+}
+global_placement -density $place_density -skip_io
+
+# take the fences away for the timing-driven pass
+foreach {region group} $regions {
+    odb::dbGroup_destroy $group
+    odb::dbRegion_destroy $region
+}
+global_placement -incremental -timing_driven -routability_driven -density $place_density
+
+# buffer the large nets (scan enable, configuration words) and legalize
+estimate_parasitics -placement
+repair_design
+detailed_placement
+improve_placement
+check_placement -verbose
+
+save_stage
+
+# report the placed timing of each mode
+estimate_parasitics -placement
+report_worst_slack -max -digits 1
+report_tns -max -digits 1
+foreach {mode sdc} $::env(SDC_MODES) {
+    report_checks -scenes ${mode}_slow -path_delay max -format end -group_path_count 3 -digits 1
+}
+report_check_types -max_slew -max_capacitance -max_fanout -violators
