@@ -1,0 +1,141 @@
+# Top flow stages
+
+SHELL := bash
+.SHELLFLAGS := -eo pipefail -c
+
+BUILD ?= build
+TOP := $(BUILD)/rex_top
+TOP_CPUS ?= 4-7
+THREADS ?= 4
+TOP_PIN := taskset -c $(TOP_CPUS)
+TOP_STAMP := python3 scripts/stage_stamp.py
+# the stamp keeps a stage's command line without the pinning, which changes no result
+top_unpinned = '$(subst $(TOP_PIN) ,,$(1))'
+
+# kit, read in place
+PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
+TOP_LIB_DIR := $(PLATFORM_DIR)/lib/NLDM
+TOP_TECH_LEF := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef
+TOP_CELL_LEFS := $(foreach vt,L SL R,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
+top_vt_libs = $(TOP_LIB_DIR)/asap7sc7p5t_SEQ_$(1)_$(2)_nldm_220123.lib \
+	$(foreach group,INVBUF_$(1)_$(2)_nldm_220122 SIMPLE_$(1)_$(2)_nldm_211120 \
+		AO_$(1)_$(2)_nldm_211120 OA_$(1)_$(2)_nldm_211120,$(TOP_LIB_DIR)/asap7sc7p5t_$(group).lib.gz)
+TOP_SLOW_LIBS := $(foreach vt,LVT SLVT RVT,$(call top_vt_libs,$(vt),SS))
+TOP_DONT_USE := DFFHQx4_ASAP7_75t_* *x1p*_ASAP7* *xp*_ASAP7*
+
+# tile views; give TILE_VIEWS on the command line to try other ones
+TILE_VIEWS ?= $(BUILD)/rex_tile/abstract
+TILE_LEF := $(TILE_VIEWS)/rex_tile.lef
+TILE_SLOW_LIB := $(TILE_VIEWS)/rex_tile_slow.lib
+
+# top sources; give TOP_RTL on the command line to try another netlist
+TOP_RTL ?= $(shell python3 -c "import json; print(' '.join(json.load(open('design.json'))['files']))")
+TOP_SDC := constraints/rex_top_func.sdc constraints/rex_top_shift.sdc constraints/rex_top_bist.sdc \
+	constraints/rex_top_common.tcl
+TOP_SETUP := flow/top/config.tcl flow/top/setup.tcl
+
+# run one stage quietly, keeping its log and its run time
+define top_stage
+	@echo "$(1): started"
+	@start=$$(date +%s); \
+	if ! $(2) > $(@D)/$(1).log 2>&1; then \
+		tail -20 $(@D)/$(1).log; echo "$(1): failed, see $(@D)/$(1).log"; exit 1; fi; \
+	echo "$(1): done in $$(( $$(date +%s) - start )) s" | tee $(@D)/$(1).time
+endef
+
+# synthesis, the tiles as black boxes timed by their view
+TOP_SYNTH_COMMAND := SYNTH_TOP=rex_top SYNTH_NETLIST=$(TOP)/synth/rex_top.v \
+	SYNTH_FILES="$(TOP_RTL)" SYNTH_CELL_LIBS="$(TOP_SLOW_LIBS)" SYNTH_MACRO_LIBS="$(TILE_SLOW_LIB)" \
+	SYNTH_BLACKBOXES=rex_tile SYNTH_LEFS="$(TOP_TECH_LEF) $(TOP_CELL_LEFS) $(TILE_LEF)" \
+	SYNTH_DONT_USE="$(TOP_DONT_USE)" SYNTH_SDC=constraints/rex_top_func.sdc SYNTH_SDC_DIR=/opt/signoff \
+	SYNTH_THREADS=$(THREADS) $(TOP_PIN) gatesyn tools/synth.tcl
+
+$(TOP)/synth/inputs.stamp: FORCE
+	@$(TOP_STAMP) $@ --text $(call top_unpinned,$(TOP_SYNTH_COMMAND)) $(TOP_RTL) tools/synth.tcl $(TOP_SDC) \
+		$(TILE_SLOW_LIB) $(TILE_LEF)
+
+$(TOP)/synth/rex_top.v: $(TOP)/synth/inputs.stamp
+	$(call top_stage,synth,$(TOP_SYNTH_COMMAND))
+	@grep -E "^(cells|registers|area|worst slack)" $(@D)/synth.log
+	@awk '$$1 == "cells" { total = $$2 } $$NF == "rex_tile" && $$1 ~ /^[0-9]+$$/ { tiles = $$1 } \
+		END { print "own cells " total - tiles " (" tiles " tiles)" }' $(@D)/synth.log | tee $(@D)/own_cells.txt
+
+# layout stages, each from the database of the one before
+top_layout = STAGE_INPUT=$(1) STAGE_DIR=$(TOP)/$(2) DESIGN=rex_top SDC_FILE=$(4) \
+	TECH_LEF=$(TOP_TECH_LEF) CELL_LEFS="$(TOP_CELL_LEFS)" TILE_LEF=$(TILE_LEF) SLOW_LIBS="$(TOP_SLOW_LIBS)" \
+	TILE_LIB=$(TILE_SLOW_LIB) TRACKS_TCL=$(PLATFORM_DIR)/openRoad/make_tracks.tcl \
+	RC_TCL=$(PLATFORM_DIR)/setRC.tcl DONT_USE="$(TOP_DONT_USE)" THREADS=$(THREADS) $(5) \
+	$(TOP_PIN) laypnr -exit flow/top/$(3).tcl
+TOP_FLOORPLAN_COMMAND := $(call top_layout,$(TOP)/synth/rex_top.v,floorplan,floorplan,constraints/rex_top_func.sdc)
+TOP_PDN_COMMAND := $(call top_layout,$(TOP)/floorplan/rex_top.odb,pdn,pdn,constraints/rex_top_func.sdc)
+TOP_PLACE_COMMAND := $(call top_layout,$(TOP)/pdn/rex_top.odb,place,place,constraints/rex_top_func.sdc)
+
+$(TOP)/floorplan/inputs.stamp: $(TOP)/synth/rex_top.v FORCE
+	@$(TOP_STAMP) $@ --text $(call top_unpinned,$(TOP_FLOORPLAN_COMMAND)) $(TOP)/synth/rex_top.v \
+		flow/top/floorplan.tcl flow/lib/scan_swap.tcl $(TOP_SETUP) $(TOP_SDC) $(TILE_LEF) $(TILE_SLOW_LIB)
+
+$(TOP)/floorplan/rex_top.odb: $(TOP)/floorplan/inputs.stamp
+	$(call top_stage,floorplan,$(TOP_FLOORPLAN_COMMAND))
+	@grep -E "^floorplan:" $(@D)/floorplan.log
+
+$(TOP)/pdn/inputs.stamp: $(TOP)/floorplan/rex_top.odb FORCE
+	@$(TOP_STAMP) $@ --text $(call top_unpinned,$(TOP_PDN_COMMAND)) $(TOP)/floorplan/rex_top.def \
+		flow/top/pdn.tcl $(TOP_SETUP) $(TOP_SDC)
+
+$(TOP)/pdn/rex_top.odb: $(TOP)/pdn/inputs.stamp
+	$(call top_stage,pdn,$(TOP_PDN_COMMAND))
+	@grep -E "^pdn:" $(@D)/pdn.log
+
+$(TOP)/place/inputs.stamp: $(TOP)/pdn/rex_top.odb FORCE
+	@$(TOP_STAMP) $@ --text $(call top_unpinned,$(TOP_PLACE_COMMAND)) $(TOP)/pdn/rex_top.def \
+		flow/top/place.tcl $(TOP_SETUP) $(TOP_SDC)
+
+$(TOP)/place/rex_top.odb: $(TOP)/place/inputs.stamp
+	$(call top_stage,place,$(TOP_PLACE_COMMAND))
+	@grep -E "^(worst slack|tns)" $(@D)/place.log || true
+
+# placed timing by mode at the slow corner
+top_timing_command = $(call top_layout,$(TOP)/place/rex_top.odb,place,timing,constraints/rex_top_$(1).sdc,MODE=$(1))
+
+$(TOP)/place/timing_%.stamp: $(TOP)/place/rex_top.odb FORCE
+	@$(TOP_STAMP) $@ --text $(call top_unpinned,$(call top_timing_command,$*)) $(TOP)/place/rex_top.def \
+		flow/top/timing.tcl $(TOP_SETUP) $(TOP_SDC)
+
+$(TOP)/place/timing_%.log: $(TOP)/place/timing_%.stamp
+	$(call top_stage,timing_$*,$(call top_timing_command,$*))
+	@grep -E "^(mode|worst slack|tns)" $@
+
+# floorplan check and picture of the placed top
+$(TOP)/place/check_top_floorplan.txt: $(TOP)/place/rex_top.odb scripts/check_top_floorplan.py
+	python3 scripts/check_top_floorplan.py --def $(TOP)/place/rex_top.def \
+		--lef $(TOP_TECH_LEF) $(TOP_CELL_LEFS) $(TILE_LEF) | tee $@.new
+	@mv $@.new $@
+
+# the check must catch each planted fault in a copy of the placed layout
+top-check-self-test: $(TOP)/place/rex_top.odb scripts/check_top_floorplan.py
+	python3 scripts/check_top_floorplan.py --def $(TOP)/place/rex_top.def \
+		--lef $(TOP_TECH_LEF) $(TOP_CELL_LEFS) $(TILE_LEF) --self-test
+
+$(TOP)/place/rex_top.png: $(TOP)/place/rex_top.odb flow/top/picture.tcl
+	PICTURE_DEF=$(TOP)/place/rex_top.def PICTURE_PNG=$(abspath $@) TECH_LEF=$(TOP_TECH_LEF) \
+		CELL_LEFS="$(TOP_CELL_LEFS)" TILE_LEF=$(TILE_LEF) QT_QPA_PLATFORM=offscreen \
+		$(TOP_PIN) openroad -exit flow/top/picture.tcl > $(TOP)/place/picture.log 2>&1
+	@ls $@
+
+# early sign-off of the placed top
+TOP_EARLY_OUT ?= $(BUILD)/signoff/rex_top.early
+top-early: $(TOP)/place/rex_top.odb
+	signoff run signoff/rex_top.toml --early $(TOP)/place/rex_top.def --out $(TOP_EARLY_OUT)
+
+top-synth: $(TOP)/synth/rex_top.v
+top-floorplan: $(TOP)/floorplan/rex_top.odb
+top-pdn: $(TOP)/pdn/rex_top.odb
+top-place: $(TOP)/place/rex_top.odb
+top-timing: $(TOP)/place/timing_func.log $(TOP)/place/timing_bist.log
+top-check: $(TOP)/place/check_top_floorplan.txt
+top-picture: $(TOP)/place/rex_top.png
+top: top-place top-timing top-check top-check-self-test top-picture
+
+.PHONY: FORCE top top-synth top-floorplan top-pdn top-place top-timing top-check top-check-self-test \
+	top-picture top-early
+.PRECIOUS: $(TOP)/%/inputs.stamp $(TOP)/place/timing_%.stamp
