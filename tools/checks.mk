@@ -1,0 +1,74 @@
+# Unit benches, top bench and equivalence
+
+# unit benches
+unit:
+	$(if $(wildcard tools/run_engine_unit.sh),tools/run_engine_unit.sh)
+	tools/run_ring_unit.sh
+	tools/run_tile_unit.sh
+	tools/run_top_unit.sh
+
+# top bench
+bench:
+	tools/run_bench.sh --jobs 4
+
+# equivalence of each level's latest netlist to its RTL
+EQ_BUDGET ?= 300
+EQUIVALENCE := python3 tools/equivalence.py
+TILE_EQ := $(BUILD)/rex_tile/equivalence
+TOP_EQ := $(BUILD)/rex_top/equivalence
+
+# last stage of each level to bring up to date before the check
+TILE_EQ_STAGE ?= finish
+TOP_EQ_STAGE ?= place
+
+# list the netlists from that stage back to synthesis; the first that exists is checked
+# Give TILE_EQ_NETLISTS or TOP_EQ_NETLISTS on the command line to check another netlist.
+FLOW_STAGES := finish route cts place pdn floorplan synth
+stages_from = $(if $(filter $(1),$(firstword $(2))),$(2),$(if $(2),$(call stages_from,$(1),$(wordlist 2,$(words $(2)),$(2)))))
+stage_netlists = $(foreach stage,$(call stages_from,$(1),$(FLOW_STAGES)),$(2)/$(stage)/$(3).v)
+TILE_EQ_NETLISTS ?= $(call stage_netlists,$(TILE_EQ_STAGE),$(TILE),rex_tile)
+TOP_EQ_NETLISTS ?= $(call stage_netlists,$(TOP_EQ_STAGE),$(TOP),rex_top)
+stage_target = $(if $(filter synth,$(1)),$(2)/synth/$(3).v,$(2)/$(1)/$(3).odb)
+
+# run the level's synthesis again, keeping its inner stages
+# eqcheck needs the stages as hints to get through the scan flip-flops of the layout netlists, and the
+# flow's synthesis keeps none. The same command runs with its netlist sent to the check's folder and
+# synthesize wrapped to add -stages. Arguments: command, flow netlist, folder.
+stage_words = 'rename synthesize synthesize_plain' \
+	'proc synthesize {args} {synthesize_plain -stages $(1) {*}$$args}' 'source tools/synth.tcl'
+with_stages = $(subst gatesyn tools/synth.tcl,gatesyn -e $(call stage_words,$(3)/stages), \
+	$(subst SYNTH_NETLIST=$(2) ,SYNTH_NETLIST=$(3)/$(notdir $(2)) ,$(1)))
+define synthesis_stages
+	$(if $(and $(findstring gatesyn tools/synth.tcl,$(1)),$(findstring SYNTH_NETLIST=$(2) ,$(1))),, \
+		@echo "equivalence: the synthesis command no longer reads as tools/checks.mk expects"; exit 1)
+	@echo "equivalence: synthesis again for its stages, in $(3)"
+	@rm -rf $(3) && mkdir -p $(3)
+	@start=$$(date +%s); \
+	if ! $(call with_stages,$(1),$(2),$(3)) > $(3)/synth.log 2>&1; then \
+		tail -20 $(3)/synth.log; echo "equivalence: synthesis failed, see $(3)/synth.log"; exit 1; fi; \
+	echo "equivalence: stages written in $$(( $$(date +%s) - start )) s"
+	@if cmp -s $(2) $(3)/$(notdir $(2)); then echo "equivalence: the stages' netlist equals $(2)"; \
+	else echo "equivalence: note, the stages' netlist differs from $(2), so they guide less"; fi
+endef
+
+$(TILE_EQ)/synth/stages/hints.lec: $(TILE)/synth/rex_tile.v
+	$(call synthesis_stages,$(SYNTH_COMMAND),$(TILE)/synth/rex_tile.v,$(TILE_EQ)/synth)
+
+$(TOP_EQ)/synth/stages/hints.lec: $(TOP)/synth/rex_top.v
+	$(call synthesis_stages,$(TOP_SYNTH_COMMAND),$(TOP)/synth/rex_top.v,$(TOP_EQ)/synth)
+
+# tile, with its SRAMs compared at their pins
+equivalence-tile: $(call stage_target,$(TILE_EQ_STAGE),$(TILE),rex_tile) $(TILE_EQ)/synth/stages/hints.lec
+	@$(PIN) $(EQUIVALENCE) --top rex_tile --work $(TILE_EQ) --netlist $(TILE_EQ_NETLISTS) \
+		--rtl $(TILE_RTL) --lib $(SLOW_LIBS) $(MACRO_LIBS) --clock clk ring_clk \
+		--hints $(TILE_EQ)/synth/stages --threads $(THREADS) --budget $(EQ_BUDGET)
+
+# top, with the tiles compared at their pins
+equivalence-top: $(call stage_target,$(TOP_EQ_STAGE),$(TOP),rex_top) $(TOP_EQ)/synth/stages/hints.lec
+	@$(TOP_PIN) $(EQUIVALENCE) --top rex_top --work $(TOP_EQ) --netlist $(TOP_EQ_NETLISTS) \
+		--rtl $(TOP_RTL) --lib $(TOP_SLOW_LIBS) --blackbox rex_tile --box-lib $(TILE_SLOW_LIB) \
+		--clock clk ring_clk --hints $(TOP_EQ)/synth/stages --threads $(THREADS) --budget $(EQ_BUDGET)
+
+equivalence: equivalence-tile equivalence-top
+
+.PHONY: unit bench equivalence equivalence-tile equivalence-top
