@@ -70,8 +70,12 @@ The three modes are:
   and the functional SRAM input paths are not.
 * ``shift``: ``scan_en`` is 1 and both clocks run at 100 MHz from the tester.
 
-Every flip-flop resets synchronously, because no ASAP7 scan flip-flop has an
-asynchronous reset. The top synchronizes ``rst_n`` and ``ring_rst_n`` in two
+Resets are synchronous, because no ASAP7 scan flip-flop has an asynchronous
+reset. Only control state is reset. The configuration, class, start-offset and
+earlier-activation registers and the data of the record places have no reset
+and carry over between documents. The rule compiler's register assignment
+makes every register of a live state load in the document before its state
+can report, so a value carried over is never reported. The top synchronizes ``rst_n`` and ``ring_rst_n`` in two
 flip-flops each, beside the clock's entry. Each tile registers the
 synchronized resets once more on its own ``rst_n`` and ``ring_rst_n`` pins and
 fans them out through one more register stage. The minimum reset lengths in

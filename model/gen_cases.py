@@ -8,9 +8,11 @@ import sys
 
 sys.path.insert(0, str(pathlib.Path(__file__).resolve().parent))
 
-from rex_model import (CLASS_SRAMS, MEM_IMAGE, NODE_ALL, NODE_MASTER, REG_BIST_CTRL, REG_BIST_RESULT,  # noqa: E402
-                       REG_MEM_ADDR, REG_MEM_CMD, REG_MEM_DATA0, REG_MEM_SEL, REG_STATUS, TILES, Top,
-                       lower_drop_bound, record_word, ring_header, xorshift_fill, zero_drop_safe)
+import rex_dense  # noqa: E402
+from rex_model import (CLASS_SRAMS, ENGINES, MEM_IMAGE, NODE_ALL, NODE_MASTER, REG_BIST_CTRL,  # noqa: E402
+                       REG_BIST_RESULT, REG_MEM_ADDR, REG_MEM_CMD, REG_MEM_DATA0, REG_MEM_SEL, REG_STATUS,
+                       REGISTERS, TILES, Top, burst_drop_safe, lower_drop_bound, record_word, ring_header, scan,
+                       xorshift_fill, zero_drop_safe)
 from rex_rules import RuleSet  # noqa: E402
 
 ROOT = pathlib.Path(__file__).resolve().parent.parent
@@ -84,15 +86,17 @@ class Document:
 class Program:
     """Operations of one bench run and the model state that they leave."""
 
-    def __init__(self, name, claims=True, limit_us=400):
+    def __init__(self, name, claims=True, limit_us=400, bursts=False):
         self.name = name
         self.limit_us = limit_us
         self.claims = claims
+        self.bursts = bursts
         self.top = Top()
         self.lines = []
         self.docs = []
         self.ring_count = 0
         self.unsafe_tiles = set()
+        self.epochs = [0] * TILES
 
     def emit(self, value, comment=None):
         if comment:
@@ -196,7 +200,21 @@ class Program:
             self.docs.append(doc)
         return doc
 
+    def check_history(self, doc, trials=2):
+        """Refuse a document whose records depend on the start-offset registers before it."""
+        tile = self.top.tiles[doc.tile]
+        rules, classes = tile.rules(doc.image), tile.classes()
+        generator = random.Random(len(self.docs))
+        for _ in range(trials):
+            offsets = [[generator.randrange(1 << 24) for _ in range(REGISTERS)] for _ in range(ENGINES)]
+            stamps = [[(-1 - generator.randrange(1000), generator.randrange(2), r) for r in range(REGISTERS)]
+                      for _ in range(ENGINES)]
+            if scan(rules, classes, doc.data, initial=(offsets, stamps)) != doc.result.matches:
+                raise ValueError(f"tile {doc.tile} document {len(self.docs) - 1} depends on earlier documents")
+
     def send(self, doc):
+        if doc.tile < TILES:
+            doc.epoch = self.epochs[doc.tile]
         flags = (DOC_IMAGE if doc.image else 0) | (DOC_USER_FLIP if doc.user_flip else 0) \
             | (DOC_NULL_LAST if doc.null_last else 0)
         masks = 0
@@ -254,6 +272,9 @@ class Program:
     # control
     def wait(self, tiles=ALL_TILES, timeout=0):
         self.emit(word(OP_WAIT_DONE, a=tiles, b=timeout))
+        for tile in range(TILES):
+            if tiles >> tile & 1:
+                self.epochs[tile] += 1
 
     def wait_cycles(self, cycles):
         self.emit(word(OP_WAIT_CYCLES, a=cycles))
@@ -290,6 +311,22 @@ class Program:
             streams.setdefault(doc.tile, []).append(doc)
         for tile, docs in streams.items():
             if tile in self.unsafe_tiles:
+                continue
+            if self.bursts:
+                # the queue empties at each wait, so each stretch between waits stands alone
+                stretches = {}
+                for doc in docs:
+                    stretches.setdefault(doc.epoch, []).append(doc)
+                for stretch in stretches.values():
+                    stream = []
+                    for doc in stretch:
+                        engines = [[] for _ in range(max(len(doc.data), 1))]
+                        for m in doc.result.matches:
+                            engines[m.offset].append(m.engine)
+                        stream.append((len(doc.data), engines))
+                    if burst_drop_safe(stream):
+                        for doc in stretch:
+                            doc.zero_drops = True
                 continue
             events = []
             slot = 0
@@ -560,68 +597,76 @@ def match():
     return p
 
 
-def image_rules():
-    rules = RuleSet()
-    rules.rule(0, "apple", 2)
-    rules.rule(0, "kiwi", 66)
-    rules.rule(0, "[0-9]+x", 200)
-    rules.rule(1, "pear", 10)
-    rules.rule(1, "plum", 140)
-    rules.rule(1, "kiwi", 66)
-    return rules
-
-
 def images():
-    p = Program("images")
-    rules = image_rules()
-    p.setup(rules)
+    p = Program("images", bursts=True)
+    layout = rex_dense.DenseLayout()
+    p.note("BIST")
+    p.bist()
+    p.note("program")
+    words = dict(layout.class_words())
+    for address, value in list(layout.image_words().items()) + list(rex_dense.second_image().items()):
+        words[(MEM_IMAGE, address)] = value
+    p.program([words] * TILES)
     p.source(credits=True)
+
+    # Every tile scans its own texts over the shared image, so that a fault
+    # in any engine of any tile changes some record.
+    p.note("dense")
+    for tile in range(TILES):
+        for data in rex_dense.DenseTexts(layout, tile).documents():
+            doc = p.document(tile, 0, raw(data))
+            p.check_history(doc)
+            p.send(doc)
+    p.wait(timeout=64)
+
     p.note("alternate")
-    texts = [b"an apple, a pear, a plum, a kiwi and 42x", b"pear apple kiwi 7x plum", b"kiwi kiwi pear"]
-    for n in range(6):
-        p.doc(0, n % 2, raw(texts[n % 3]))
-        p.doc(1, 1 - n % 2, raw(texts[(n + 1) % 3]))
+    short = rex_dense.short_text()
+    for tile in range(TILES):
+        for image in (0, 1, 1, 0):
+            p.doc(tile, image, raw(short))
     p.note("tuser first")
-    p.doc(2, 1, raw(b"pear " * 12 + b"apple"), user_flip=True)
-    p.doc(2, 0, raw(b"apple " * 12 + b"pear"), user_flip=True)
+    for tile in range(TILES):
+        for image in (1, 0):
+            p.doc(tile, image, raw(short), keep=(0x0000, 0xFFFF), user_flip=True)
     p.wait()
 
     p.note("rewrite loaded")
-    p.doc(3, 0, raw(b"apple kiwi"))
+    p.doc(3, 0, raw(short))
     p.wait()
     p.ring(3, False, REG_STATUS, comment="tile 3 holds image 0")
-    # accept "appl" as well: set the accept bit of the state that matches 'l'
+    # stop the second state of the walk in engine 0 from reporting
     state = 5
-    value = p.top.tiles[3].image_store[state // 4] | (1 << 12) << (16 * (state % 4))
+    value = p.top.tiles[3].image_store[state // 4] & ~((1 << 12) << (16 * (state % 4)))
     p.write_word(3, MEM_IMAGE, state // 4, value)
     p.ring(3, False, REG_STATUS, comment="the write clears the valid bit")
-    p.doc(3, 0, raw(b"apple kiwi"))
+    p.doc(3, 0, raw(short))
     p.wait()
     p.ring(3, False, REG_STATUS)
     p.write_word(3, MEM_IMAGE, 128 + 100, 0x0000_0000_0000_0000)
     p.ring(3, False, REG_STATUS, comment="a write to image 1 keeps it")
-    p.doc(3, 0, raw(b"apple"))
+    p.doc(3, 0, raw(short))
     p.wait()
 
-    p.note("class while open")
     # The ring write is sent while the first document scans and the second waits, and the model
     # takes it between the two, where the tile carries it out.
-    first = p.document(4, 0, text(1500, 5, [(3, b"apple"), (1490, b"Apple")]))
-    sram, bit = divmod(2, 128)
-    value = p.top.tiles[4].class_srams[sram][ord("A")] | 1 << bit
-    written = p.capture(lambda: p.write_word(4, sram, ord("A"), value))
-    second = p.document(4, 0, raw(b"Apple apple"))
+    p.note("class while open")
+    long_text = short + bytes([rex_dense.KILL] * 1500)
+    first = p.document(4, 0, raw(long_text))
+    state = 8
+    value = p.top.tiles[4].class_srams[0][rex_dense.WALK] & ~(1 << state)
+    written = p.capture(lambda: p.write_word(4, 0, rex_dense.WALK, value))
+    second = p.document(4, 0, raw(short + bytes([rex_dense.LAUNCH[0]]) + bytes([rex_dense.WALK] * 8)))
     p.send(first)
     p.send(second)
     p.wait_beats(4, 3)
     p.lines += written
 
     p.note("image while open")
-    third = p.document(5, 0, text(1500, 9, [(3, b"apple"), (1490, b"kiwi")]))
-    state = 69
+    third = p.document(5, 0, raw(long_text))
+    state = 6
     value = p.top.tiles[5].image_store[state // 4] & ~((1 << 12) << (16 * (state % 4)))
     written = p.capture(lambda: p.write_word(5, MEM_IMAGE, state // 4, value))
-    fourth = p.document(5, 0, raw(b"apple kiwi"))
+    fourth = p.document(5, 0, raw(short))
     p.send(third)
     p.send(fourth)
     p.wait_beats(5, 3)
@@ -645,6 +690,17 @@ def stall():
         for position in generator.sample(range(48), 10):
             data[position] = ord("!")
         p.doc(2, 0, raw(data))
+    p.wait(timeout=32)
+
+    # every tile's queue and lane stages fill behind the stalled output
+    p.note("stall all lanes")
+    p.sink(ready=100, stall=1500)
+    for n in range(10):
+        for tile in range(TILES):
+            data = bytearray(b"." * 48)
+            for position in generator.sample(range(48), 10):
+                data[position] = ord("!")
+            p.doc(tile, 0, raw(data))
     p.wait(timeout=32)
 
     p.note("random ready")
@@ -715,6 +771,18 @@ def ring():
     p.ring(4, False, REG_MEM_CMD)
     p.ring(4, False, REG_BIST_CTRL)
     p.ring(4, False, REG_BIST_RESULT)
+
+    # Writes to every other register, read-only ones and a MEM_CMD and a BIST_CTRL
+    # that do nothing among them, must leave every tile's data registers as written.
+    p.note("data registers")
+    for i in range(8):
+        p.ring(NODE_ALL, True, REG_MEM_DATA0 + i, 0x0F0F * (i + 1) ^ 0x4321)
+    for address, value in [(REG_STATUS, 0x00FF), (REG_MEM_SEL, 0x0003), (REG_MEM_ADDR, 0x00C4),
+                           (REG_MEM_CMD, 0x0000), (REG_BIST_CTRL, 0x0000), (REG_BIST_RESULT, 0x013F)]:
+        p.ring(NODE_ALL, True, address, value)
+    for tile in range(TILES):
+        for i in range(8):
+            p.ring(tile, False, REG_MEM_DATA0 + i)
 
     p.note("errors")
     for node, write, address in [(NODE_MASTER, False, REG_STATUS), (NODE_MASTER, True, REG_MEM_ADDR),

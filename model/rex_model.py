@@ -129,12 +129,20 @@ def bits(value):
         value ^= low
 
 
-def scan(rules, classes, data):
-    """Matches of one document: one per engine and offset with an active accepting state."""
+def scan(rules, classes, data, initial=None):
+    """Matches of one document: one per engine and offset with an active accepting state.
+
+    The start-offset registers and their order carry over from earlier
+    documents in the design. initial gives them as (offsets, stamps), with
+    stamps below zero, to check that a document does not depend on them.
+    """
     active = 0
     offsets = [[0] * REGISTERS for _ in range(ENGINES)]
     # order key of the last new value: (offset, handed-over 0 or start 1, register)
     stamps = [[(-1, 0, r) for r in range(REGISTERS)] for _ in range(ENGINES)]
+    if initial is not None:
+        offsets = [row[:] for row in initial[0]]
+        stamps = [row[:] for row in initial[1]]
     matches = []
     for k, byte in enumerate(data):
         cls = classes[byte]
@@ -272,6 +280,57 @@ def zero_drop_safe(events, share=1 / 8, service=10, queue_room=100):
     return True
 
 
+def burst_drop_safe(docs, drain=6, queue_room=120, hold=6):
+    """True when a tile's records can lose none, followed cycle by cycle.
+
+    docs lists (length, engines) for a tile's documents in scan order, where
+    engines[k] is the list of engines with a record at offset k. The tile
+    scans a byte a cycle. Each engine holds two records, the arbiter writes
+    one a cycle round-robin from the next cycle on, and the queue drains one
+    record every drain cycles, as when all six tiles are busy. Records of a
+    document wait until the trailer of the one before, which is written hold
+    cycles after its last byte at the earliest.
+    """
+    arrivals = {}
+    ends = []
+    time = 0
+    for number, (length, engines) in enumerate(docs):
+        for offset, here in enumerate(engines):
+            for engine in here:
+                arrivals.setdefault(time + offset, []).append((engine, number))
+        time += max(length, 1)
+        ends.append(time - 1)
+        time += 1
+    places = [[] for _ in range(ENGINES)]
+    pointer = 0
+    queued = 0
+    closing = 0
+    cycle = 0
+    while closing < len(docs) or queued:
+        if cycle % drain == 0 and queued:
+            queued -= 1
+        waiting = [e for e in range(ENGINES) if places[e] and places[e][0] == closing]
+        if waiting:
+            engine = min(waiting, key=lambda e: (e - pointer) % ENGINES)
+            if queued >= queue_room:
+                return False
+            places[engine].pop(0)
+            queued += 1
+            pointer = (engine + 1) % ENGINES
+        elif closing < len(docs) and cycle >= ends[closing] + hold \
+                and not any(closing in place for place in places):
+            queued += 1
+            closing += 1
+        for engine, number in arrivals.get(cycle, []):
+            if len(places[engine]) >= 2:
+                return False
+            places[engine].append(number)
+        cycle += 1
+        if cycle > time + 100000:
+            return False
+    return True
+
+
 @dataclass
 class DocumentResult:
     tile: int
@@ -370,7 +429,7 @@ class RingNode:
     def access(self, write, address, value):
         """(error, data) of one command."""
         tile = self.tile
-        if address == REG_STATUS and not write:
+        if address == REG_STATUS:
             return False, tile.status()
         if address == REG_MEM_SEL:
             if write:
@@ -395,7 +454,7 @@ class RingNode:
             if write and value & 1:
                 tile.bist()
             return False, 0
-        if address == REG_BIST_RESULT and not write:
+        if address == REG_BIST_RESULT:
             return False, (tile.bist_fail & 0x3F) | (int(tile.bist_done) << 8)
         if REG_MEM_DATA0 <= address < REG_MEM_DATA0 + 8:
             if write:

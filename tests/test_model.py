@@ -8,9 +8,11 @@ ROOT = pathlib.Path(__file__).resolve().parent.parent
 sys.path.insert(0, str(ROOT / "model"))
 
 import gen_cases  # noqa: E402
-from rex_model import (REG_MEM_ADDR, REG_MEM_CMD, REG_MEM_DATA0, REG_MEM_SEL, REG_STATUS, RING_ERROR,  # noqa: E402
-                       Rules, Tile, Top, beats, decode_record, decode_trailer, lower_drop_bound, record_word,
-                       ring_header, scan, trailer_word, xorshift_fill, zero_drop_safe)
+import rex_dense  # noqa: E402
+from rex_model import (ENGINE_STATES, ENGINES, REG_MEM_ADDR, REG_MEM_CMD, REG_MEM_DATA0, REG_MEM_SEL,  # noqa: E402
+                       REG_STATUS, REGISTER_SHIFT, RING_ERROR, START, Rules, Tile, Top, beats, burst_drop_safe,
+                       decode_record, decode_trailer, lower_drop_bound, record_word, ring_header, scan, trailer_word,
+                       xorshift_fill, zero_drop_safe)
 from rex_rules import RuleSet, parse  # noqa: E402
 
 
@@ -152,6 +154,32 @@ def test_zero_drop_analysis():
     assert not zero_drop_safe(dense)
 
 
+def test_burst_drop_bound():
+    assert burst_drop_safe([(100, [[0]] * 60 + [[]] * 40)])
+    # two engines reporting every cycle outrun the arbiter
+    assert not burst_drop_safe([(100, [[0, 1]] * 10 + [[]] * 90)])
+    # a stream longer than the queue, drained at a sixth
+    assert not burst_drop_safe([(400, [[0]] * 200 + [[]] * 200)])
+    # one record beside a stream leaves a backlog of two for good, and a second one drops
+    stream = [[0]] * 20 + [[]] * 20
+    stream[5] = [0, 1]
+    assert burst_drop_safe([(40, stream)])
+    stream[12] = [0, 2]
+    assert not burst_drop_safe([(40, stream)])
+
+
+def test_registers_carry_over_only_off_the_compiler_rule():
+    rules = RuleSet()
+    rules.state(0, 0, b"a", start=True, register=1)
+    rules.state(0, 1, b"b", window=[0], accept=True, register=2)
+    compiled = Rules(rules.images[0])
+    table = classes(rules)
+    initial = ([[7] * 8 for _ in range(ENGINES)], [[(-5, 1, r) for r in range(8)] for _ in range(ENGINES)])
+    # the accepting state keeps register 2, which no start of this document loaded
+    assert [m.start for m in scan(compiled, table, b"ab")] == [0]
+    assert [m.start for m in scan(compiled, table, b"ab", initial=initial)] == [7]
+
+
 def test_beat_shapes():
     assert beats(b"") == [(0, [None] * 16)]
     shaped = beats(b"abcde", keep_pattern=(0x0003, 0x0000, 0x8001))
@@ -221,6 +249,50 @@ def test_builder_refuses_bad_layouts():
     with pytest.raises(ValueError):
         rules.rule(0, "q", 122)
     assert parse("[a-c]+~x") == [(frozenset(b"abc"), True, False), (frozenset(b"x"), False, True)]
+
+
+# dense rule set of the images run
+def test_dense_image_words_are_distinct_and_full():
+    words = list(rex_dense.DenseLayout().image_words().values())
+    assert len(words) == 128 and all(words)
+    assert len(set(words)) == len(words)
+
+
+def test_dense_engines_start_every_register():
+    layout = rex_dense.DenseLayout()
+    for e in range(ENGINES):
+        states = range(e * ENGINE_STATES, (e + 1) * ENGINE_STATES)
+        assert {layout.configs[s] >> REGISTER_SHIFT for s in states if layout.configs[s] & START} == set(range(8))
+
+
+def test_dense_documents_report_every_state_without_drops():
+    layout = rex_dense.DenseLayout()
+    rules = Rules(layout.configs)
+    table = layout.class_table()
+    # engine 0 has no engine before it, and each engine's last walker state reports nothing
+    silent = {0, 1, 2} | {e * ENGINE_STATES + ENGINE_STATES - 2 for e in range(ENGINES)}
+    for tile in range(6):
+        reported = set()
+        stream = []
+        for data in rex_dense.DenseTexts(layout, tile).documents():
+            matches = scan(rules, table, data)
+            reported |= {m.state for m in matches}
+            engines = [[] for _ in data]
+            for m in matches:
+                engines[m.offset].append(m.engine)
+            stream.append((len(data), engines))
+        assert set(range(512)) - reported <= silent
+        assert burst_drop_safe(stream)
+
+
+def test_dense_documents_do_not_depend_on_earlier_ones():
+    layout = rex_dense.DenseLayout()
+    rules = Rules(layout.configs)
+    table = layout.class_table()
+    initial = ([[(e * 8 + r) * 1000 for r in range(8)] for e in range(ENGINES)],
+               [[(-1 - r, r % 2, r) for r in reversed(range(8))] for _ in range(ENGINES)])
+    for data in rex_dense.DenseTexts(layout, 2).documents():
+        assert scan(rules, table, data, initial=initial) == scan(rules, table, data)
 
 
 # generated files
