@@ -124,6 +124,8 @@ wait
 total_end=$(date +%s.%N)
 
 cat "$results"
+# sum the simulator time of all runs, which sign-off holds to the bench budget
+awk '{ total += $3 } END { printf "run time %.1f s in total\n", total }' "$results"
 passed=$(grep -c '^PASS' "$results")
 failed=$(( ${#entries[@]} - passed ))
 printf 'wall time %.1f s\n' "$(echo "$total_end - $total_start" | bc)"
