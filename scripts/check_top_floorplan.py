@@ -9,6 +9,8 @@ TILE = "rex_tile"
 MAX_GAP_UM = 12.0
 SIGNAL_LAYERS = [f"M{level}" for level in range(1, 8)]
 NORTH_ORIENT, SOUTH_ORIENT = "N", "FS"
+SCAN_FLOP = re.compile(r"SDF")
+PLAIN_STORAGE = re.compile(r"(ASYNC_)?DFF|DHL|DLL")
 PORT_SIDES = [
     (r"s_axis_", "west"),
     (r"m_axis_", "east"),
@@ -124,13 +126,26 @@ def inside(inner, outer):
             and inner[3] <= outer[3] + 1e-6)
 
 
-def check(design, macros):
+def read_tile_size(path):
+    """The tile's side as the tile flow's settings give it."""
+    with open(path) as handle:
+        match = re.search(r"^\s*set\s+tile_size\s+([0-9.]+)", handle.read(), re.M)
+    return float(match.group(1)) if match else None
+
+
+def check(design, macros, tile_size=None):
     """Each check as (name, passed, detail)."""
     results = []
     if TILE not in macros or macros[TILE]["size"] is None:
         return [("tile abstract", False, f"no LEF gives {TILE}")]
     size = macros[TILE]["size"]
     width, height = size
+
+    # tile size against the tile flow
+    if tile_size is not None:
+        same = abs(width - tile_size) < 1e-6 and abs(height - tile_size) < 1e-6
+        results.append(("tile abstract of the tile flow's size", same,
+                        f"abstract {width:g} x {height:g} um, tile flow {tile_size:g} um"))
 
     # tile abstract
     notch_local = (width / 2, 0.0, width, height / 2)
@@ -230,6 +245,14 @@ def check(design, macros):
             problems.append(f"{len(on_l)} cells on the L of u_tile{t}, such as {on_l[0]}")
     results.append(("rows and cells in every notch, none on the L", not problems, "; ".join(problems) or
                     ", ".join(counts)))
+
+    # scan flip-flops
+    plain = sorted(name for name, component in design["components"].items()
+                   if PLAIN_STORAGE.match(component["master"]))
+    scan = sum(1 for component in design["components"].values() if SCAN_FLOP.match(component["master"]))
+    results.append(("every flip-flop a scan flip-flop", scan > 0 and not plain,
+                    f"{len(plain)} plain flip-flops or latches, such as {plain[0]}" if plain else
+                    f"{scan} scan flip-flops"))
     return results
 
 
@@ -260,6 +283,10 @@ def spoil(design, kind, macros):
                 cx, cy, _ = component["place"]
                 if notch[0] <= cx < notch[2] and notch[1] <= cy < notch[3]:
                     del bad["components"][name]
+    elif kind == "scan":
+        name = next(name for name, component in sorted(bad["components"].items())
+                    if SCAN_FLOP.match(component["master"]))
+        bad["components"][name]["master"] = "DFFHQNx1_ASAP7_75t_R"
     elif kind == "on_l":
         place = bad["components"]["u_tile0"]["place"]
         name = next(name for name, component in sorted(bad["components"].items())
@@ -268,7 +295,7 @@ def spoil(design, kind, macros):
     return bad
 
 
-FAULTS = ["orientation", "channel", "port", "layer", "notch", "on_l"]
+FAULTS = ["orientation", "channel", "port", "layer", "notch", "on_l", "scan"]
 
 
 def report(results):
@@ -281,6 +308,7 @@ def main():
     parser = argparse.ArgumentParser(description="Check the top's floorplan in a DEF against its plan.")
     parser.add_argument("--def", dest="def_file", required=True)
     parser.add_argument("--lef", nargs="+", required=True, help="technology, cell and tile LEF files")
+    parser.add_argument("--tile-config", help="the tile flow's settings, whose tile_size the abstract must have")
     parser.add_argument("--fault", choices=FAULTS, help="check a copy spoiled by this fault, which must fail")
     parser.add_argument("--self-test", action="store_true", help="spoil a copy by each fault and see each fail")
     args = parser.parse_args()
@@ -288,15 +316,21 @@ def main():
     print(f"check_top_floorplan: reading {args.def_file}")
     macros = read_lefs(args.lef)
     design = read_def(args.def_file)
+    tile_size = None
+    if args.tile_config:
+        tile_size = read_tile_size(args.tile_config)
+        if tile_size is None:
+            print(f"check_top_floorplan: FAIL, no tile_size in {args.tile_config}")
+            return 1
     print(f"check_top_floorplan: {len(design['components'])} components, {len(design['pins'])} pins, "
           f"{len(design['rows'])} rows")
 
     if args.self_test:
-        clean = report(check(design, macros))
+        clean = report(check(design, macros, tile_size))
         caught = []
         for fault in FAULTS:
             print(f"check_top_floorplan: self-test, fault {fault}")
-            failed = not all(passed for _, passed, _ in check(spoil(design, fault, macros), macros))
+            failed = not all(passed for _, passed, _ in check(spoil(design, fault, macros), macros, tile_size))
             print(f"check_top_floorplan: fault {fault} {'caught' if failed else 'MISSED'}")
             caught.append(failed)
         print(f"check_top_floorplan: self-test {sum(caught)} of {len(FAULTS)} faults caught, "
@@ -306,7 +340,7 @@ def main():
     if args.fault:
         print(f"check_top_floorplan: checking a copy with the fault {args.fault}")
         design = spoil(design, args.fault, macros)
-    passed = report(check(design, macros))
+    passed = report(check(design, macros, tile_size))
     print(f"check_top_floorplan: {'PASS' if passed else 'FAIL'}")
     return 0 if passed else 1
 

@@ -2,9 +2,13 @@
 include = "signoff/rex_tile.limits.toml"
 design = "designs/rex_tile.json"
 
+# the flows' output folder, -D build=FOLDER for a build kept elsewhere
+[vars]
+build = "build"
+
 [files]
-synth = "build/rex_tile/synth/rex_tile.v"
-def = "build/rex_tile/place/rex_tile.def"
+synth = "$build/rex_tile/synth/rex_tile.v"
+def = "$build/rex_tile/place/rex_tile.def"
 
 [[macro]]
 name = "fakeram_256x128"

@@ -28,11 +28,13 @@ if {[file extension $stage_input] ne ".v"} {
     set_routing_layers -signal $signal_layers
 }
 
-# save the stage as the next one reads it, and as DEF for the other tools
+# save the stage as the next one reads it, as DEF for the other tools, and as a netlist for the
+# equivalence check
 proc save_stage {} {
     set base [file join $::env(STAGE_DIR) $::env(DESIGN)]
     write_db $base.odb
     write_def $base.def
+    write_verilog $base.v
 }
 
 # tiles and their notches
