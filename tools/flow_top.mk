@@ -27,6 +27,15 @@ TOP_DONT_USE := DFFHQx4_ASAP7_75t_* *x1p*_ASAP7* *xp*_ASAP7*
 TILE_VIEWS ?= $(BUILD)/rex_tile/abstract
 TILE_LEF := $(TILE_VIEWS)/rex_tile.lef
 TILE_SLOW_LIB := $(TILE_VIEWS)/rex_tile_slow.lib
+TOP_TILE_LEF := $(TOP)/views/rex_tile.lef
+
+# the abstract stage writes the timing view beside the LEF
+$(TILE_SLOW_LIB): $(TILE_LEF)
+
+# keep only the tile's obstructions that the top's placer and router read
+$(TOP_TILE_LEF): $(TILE_LEF) flow/top/lean_abstract.tcl
+	@mkdir -p $(@D)
+	tclsh flow/top/lean_abstract.tcl $(TOP_TECH_LEF) $(TILE_LEF) $@
 
 # top sources; give TOP_RTL on the command line to try another netlist
 TOP_RTL ?= $(shell python3 -c "import json; print(' '.join(json.load(open('design.json'))['files']))")
@@ -46,13 +55,13 @@ endef
 # synthesis, the tiles as black boxes timed by their view
 TOP_SYNTH_COMMAND := SYNTH_TOP=rex_top SYNTH_NETLIST=$(TOP)/synth/rex_top.v \
 	SYNTH_FILES="$(TOP_RTL)" SYNTH_CELL_LIBS="$(TOP_SLOW_LIBS)" SYNTH_MACRO_LIBS="$(TILE_SLOW_LIB)" \
-	SYNTH_BLACKBOXES=rex_tile SYNTH_LEFS="$(TOP_TECH_LEF) $(TOP_CELL_LEFS) $(TILE_LEF)" \
+	SYNTH_BLACKBOXES=rex_tile SYNTH_LEFS="$(TOP_TECH_LEF) $(TOP_CELL_LEFS) $(TOP_TILE_LEF)" \
 	SYNTH_DONT_USE="$(TOP_DONT_USE)" SYNTH_SDC=constraints/rex_top_func.sdc SYNTH_SDC_DIR=/opt/signoff \
 	SYNTH_THREADS=$(THREADS) $(TOP_PIN) gatesyn tools/synth.tcl
 
-$(TOP)/synth/inputs.stamp: FORCE
+$(TOP)/synth/inputs.stamp: $(TILE_SLOW_LIB) $(TOP_TILE_LEF) FORCE
 	@$(TOP_STAMP) $@ --text $(call top_unpinned,$(TOP_SYNTH_COMMAND)) $(TOP_RTL) tools/synth.tcl $(TOP_SDC) \
-		$(TILE_SLOW_LIB) $(TILE_LEF)
+		$(TILE_SLOW_LIB) $(TOP_TILE_LEF)
 
 $(TOP)/synth/rex_top.v: $(TOP)/synth/inputs.stamp
 	$(call top_stage,synth,$(TOP_SYNTH_COMMAND))
@@ -62,7 +71,7 @@ $(TOP)/synth/rex_top.v: $(TOP)/synth/inputs.stamp
 
 # layout stages, each from the database of the one before
 top_layout = STAGE_INPUT=$(1) STAGE_DIR=$(TOP)/$(2) DESIGN=rex_top SDC_FILE=$(4) \
-	TECH_LEF=$(TOP_TECH_LEF) CELL_LEFS="$(TOP_CELL_LEFS)" TILE_LEF=$(TILE_LEF) SLOW_LIBS="$(TOP_SLOW_LIBS)" \
+	TECH_LEF=$(TOP_TECH_LEF) CELL_LEFS="$(TOP_CELL_LEFS)" TILE_LEF=$(TOP_TILE_LEF) SLOW_LIBS="$(TOP_SLOW_LIBS)" \
 	TILE_LIB=$(TILE_SLOW_LIB) TRACKS_TCL=$(PLATFORM_DIR)/openRoad/make_tracks.tcl \
 	RC_TCL=$(PLATFORM_DIR)/setRC.tcl DONT_USE="$(TOP_DONT_USE)" THREADS=$(THREADS) $(5) \
 	$(TOP_PIN) laypnr -exit flow/top/$(3).tcl
@@ -72,7 +81,7 @@ TOP_PLACE_COMMAND := $(call top_layout,$(TOP)/pdn/rex_top.odb,place,place,constr
 
 $(TOP)/floorplan/inputs.stamp: $(TOP)/synth/rex_top.v FORCE
 	@$(TOP_STAMP) $@ --text $(call top_unpinned,$(TOP_FLOORPLAN_COMMAND)) $(TOP)/synth/rex_top.v \
-		flow/top/floorplan.tcl flow/lib/scan_swap.tcl $(TOP_SETUP) $(TOP_SDC) $(TILE_LEF) $(TILE_SLOW_LIB)
+		flow/top/floorplan.tcl flow/lib/scan_swap.tcl $(TOP_SETUP) $(TOP_SDC) $(TOP_TILE_LEF) $(TILE_SLOW_LIB)
 
 $(TOP)/floorplan/rex_top.odb: $(TOP)/floorplan/inputs.stamp
 	$(call top_stage,floorplan,$(TOP_FLOORPLAN_COMMAND))
@@ -106,26 +115,27 @@ $(TOP)/place/timing_%.log: $(TOP)/place/timing_%.stamp
 	@grep -E "^(mode|worst slack|tns)" $@
 
 # floorplan check and picture of the placed top
-$(TOP)/place/check_top_floorplan.txt: $(TOP)/place/rex_top.odb scripts/check_top_floorplan.py
-	python3 scripts/check_top_floorplan.py --def $(TOP)/place/rex_top.def \
+$(TOP)/place/check_top_floorplan.txt: $(TOP)/place/rex_top.odb scripts/check_top_floorplan.py flow/tile/config.tcl
+	python3 scripts/check_top_floorplan.py --def $(TOP)/place/rex_top.def --tile-config flow/tile/config.tcl \
 		--lef $(TOP_TECH_LEF) $(TOP_CELL_LEFS) $(TILE_LEF) | tee $@.new
 	@mv $@.new $@
 
 # the check must catch each planted fault in a copy of the placed layout
 top-check-self-test: $(TOP)/place/rex_top.odb scripts/check_top_floorplan.py
-	python3 scripts/check_top_floorplan.py --def $(TOP)/place/rex_top.def \
+	python3 scripts/check_top_floorplan.py --def $(TOP)/place/rex_top.def --tile-config flow/tile/config.tcl \
 		--lef $(TOP_TECH_LEF) $(TOP_CELL_LEFS) $(TILE_LEF) --self-test
 
 $(TOP)/place/rex_top.png: $(TOP)/place/rex_top.odb flow/top/picture.tcl
 	PICTURE_DEF=$(TOP)/place/rex_top.def PICTURE_PNG=$(abspath $@) TECH_LEF=$(TOP_TECH_LEF) \
-		CELL_LEFS="$(TOP_CELL_LEFS)" TILE_LEF=$(TILE_LEF) QT_QPA_PLATFORM=offscreen \
+		CELL_LEFS="$(TOP_CELL_LEFS)" TILE_LEF=$(TOP_TILE_LEF) QT_QPA_PLATFORM=offscreen \
 		$(TOP_PIN) openroad -exit flow/top/picture.tcl > $(TOP)/place/picture.log 2>&1
 	@ls $@
 
-# early sign-off of the placed top
+# early sign-off of the placed top, reading the tile's views from this build
 TOP_EARLY_OUT ?= $(BUILD)/signoff/rex_top.early
 top-early: $(TOP)/place/rex_top.odb
-	signoff run signoff/rex_top.toml --early $(TOP)/place/rex_top.def --out $(TOP_EARLY_OUT)
+	$(TOP_PIN) signoff run signoff/rex_top.toml -D build=$(BUILD) --early $(TOP)/place/rex_top.def \
+		--out $(TOP_EARLY_OUT) -j $(THREADS)
 
 top-synth: $(TOP)/synth/rex_top.v
 top-floorplan: $(TOP)/floorplan/rex_top.odb
