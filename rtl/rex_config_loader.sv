@@ -131,7 +131,4 @@ module rex_config_loader
   assign cfg_word = cfg_word_q;
   assign cfg_data = cfg_data_q;
 
-  // ring accesses and loads never overlap
-  assert property (@(posedge clk) disable iff (rst !== 1'b0) image_valid |-> ~(loading_q | load_start));
-
 endmodule

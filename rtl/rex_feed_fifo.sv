@@ -99,9 +99,4 @@ module rex_feed_fifo (
   assign head_valid = |occupied_q;
   assign head_data = {head_control_q, head_bytes};
 
-  // Check against overflow and underflow. The checks wait for a known
-  // reset, because the reset synchronizer starts unknown.
-  assert property (@(posedge clk) disable iff (rst !== 1'b0) write |-> ~|(occupied_q & write_select_q));
-  assert property (@(posedge clk) disable iff (rst !== 1'b0) pop |-> head_valid);
-
 endmodule

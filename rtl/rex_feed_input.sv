@@ -328,10 +328,4 @@ module rex_feed_input
   assign image_wdata = cmd_data[63:0];
   assign bist_start = bist_start_q;
 
-  // a first transfer never arrives inside an open document
-  assert property (@(posedge clk) disable iff (rst !== 1'b0) port_transfer |-> ~(feed_first & document_open_q));
-
-  // the skid buffer never takes a second transfer
-  assert property (@(posedge clk) disable iff (rst !== 1'b0) skid_valid_q |-> ~port_transfer);
-
 endmodule

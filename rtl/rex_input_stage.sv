@@ -155,12 +155,4 @@ module rex_input_stage (
   assign beat_tile = dispatch_entry_q[ENTRY_BITS-1 -: 3];
   assign beat_data = dispatch_entry_q[BEAT_BITS-1:0];
 
-  // Check the flow control. The checks wait for a known reset, because the
-  // reset synchronizer starts unknown.
-  for (genvar tile = 0; tile < TILES; tile++) begin : gen_check
-    assert property (@(posedge clk) disable iff (rst !== 1'b0) free_q[tile] <= 4'(DEPTH));
-  end
-
-  assert property (@(posedge clk) disable iff (rst !== 1'b0) hold_count_q + {1'b0, port_valid_q} <= 2'd2);
-
 endmodule

@@ -118,8 +118,4 @@ module rex_output_stage (
   assign m_axis_tid = main_q[66:64];
   assign m_axis_tlast = main_q[67];
 
-  // Check the port protocol. The checks wait for a known reset, because the
-  // reset synchronizer starts unknown.
-  assert property (@(posedge clk) disable iff (rst !== 1'b0) m_axis_tvalid & ~m_axis_tready |=> m_axis_tvalid & $stable(main_q));
-
 endmodule

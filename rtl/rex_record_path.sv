@@ -405,13 +405,4 @@ module rex_record_path
   assign rec_last = rec_word_q.last;
   assign rec_data = {3'b000, rec_word_q.image, 3'b000, rec_word_q.body};
 
-  // the read-ahead never overruns the skid entry
-  assert property (@(posedge clk) disable iff (rst !== 1'b0) ~(read_pending_q & skid_valid_q & ~out_free));
-
-  // accounting stays in range
-  assert property (@(posedge clk) disable iff (rst !== 1'b0) (free_q <= QUEUE_SIZE) & (reserved_q <= 2'd2));
-
-  // a trailer always finds its reservation
-  assert property (@(posedge clk) disable iff (rst !== 1'b0) trailer_send |-> (reserved_q != 2'd0));
-
 endmodule
