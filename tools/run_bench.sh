@@ -41,6 +41,7 @@ else
     ls rtl/*.sv | grep -v '^rtl/rex_pkg.sv$'
     ls tb/macros/*.sv
     echo tb/models/ICGx1_ASAP7_75t_L.sv
+    ls tb/checks/*.sv
     echo tb/rex_tb.sv
   } > "$files"
 fi
