@@ -135,6 +135,67 @@ EARLY_OUT ?= $(BUILD)/signoff/rex_tile.early
 tile-early: $(TILE)/place/rex_tile.odb
 	$(PIN) signoff run signoff/rex_tile.toml --early $(TILE)/place/rex_tile.def --out $(EARLY_OUT) -j $(THREADS)
 
+# carry the tile through clock tree, routing and finish at the slow and fast corners, in every mode
+FAST_LIBS := $(foreach vt,LVT SLVT RVT,$(call vt_libs,$(vt),FF))
+TYPICAL_LIBS := $(foreach vt,LVT SLVT RVT,$(call vt_libs,$(vt),TT))
+RCX_RULES := $(PLATFORM_DIR)/rcx_patterns.rules
+KLAYOUT_TECH := $(PLATFORM_DIR)/KLayout/asap7.lyt
+CELL_GDS := $(foreach vt,L SL R,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+PYTHON_EXE ?= python3
+export FAST_LIBS TYPICAL_LIBS RCX_RULES KLAYOUT_TECH CELL_GDS PYTHON_EXE
+BACK_END_MODES := func bist shift
+BACK_END_SETUP := $(TILE_SETUP) flow/tile/back_end.tcl
+back_end = STAGE_INPUT=$(1) STAGE_DIR=$(TILE)/$(2) DESIGN=rex_tile $(call sdc_modes,$(BACK_END_MODES)) \
+	$(PIN) laypnr -exit flow/tile/$(2).tcl
+CTS_COMMAND := $(call back_end,$(TILE)/place/rex_tile.odb,cts)
+ROUTE_COMMAND := $(call back_end,$(TILE)/cts/rex_tile.odb,route)
+FINISH_COMMAND := $(call back_end,$(TILE)/route/rex_tile.odb,finish)
+
+$(TILE)/cts/inputs.stamp: $(TILE)/place/rex_tile.odb FORCE
+	@$(STAMP) $@ --text $(call unpinned,$(CTS_COMMAND)) $(TILE)/place/rex_tile.def flow/tile/cts.tcl \
+		$(BACK_END_SETUP) $(TILE_SDC)
+
+$(TILE)/cts/rex_tile.odb: $(TILE)/cts/inputs.stamp
+	$(call run_stage,cts,$(CTS_COMMAND))
+	@grep -E "^(repaired|clock) " $(@D)/cts.log
+
+$(TILE)/route/inputs.stamp: $(TILE)/cts/rex_tile.odb FORCE
+	@$(STAMP) $@ --text $(call unpinned,$(ROUTE_COMMAND)) $(TILE)/cts/rex_tile.def flow/tile/route.tcl \
+		$(BACK_END_SETUP) $(TILE_SDC)
+
+$(TILE)/route/rex_tile.odb: $(TILE)/route/inputs.stamp
+	$(call run_stage,route,$(ROUTE_COMMAND))
+	@grep -E "^(route:|routed) " $(@D)/route.log
+
+$(TILE)/finish/inputs.stamp: $(TILE)/route/rex_tile.odb FORCE
+	@$(STAMP) $@ --text $(call unpinned,$(FINISH_COMMAND)) $(TILE)/route/rex_tile.def flow/tile/finish.tcl \
+		flow/tile/merge_gds.py $(BACK_END_SETUP) $(TILE_SDC)
+
+$(TILE)/finish/rex_tile.odb: $(TILE)/finish/inputs.stamp
+	$(call run_stage,finish,$(FINISH_COMMAND))
+	@grep -E "^(finish:|merge:)" $(@D)/finish.log
+
+# write the views for the top from the finished tile, each corner's timing view in a session of its own
+VIEW_CORNERS := slow typical fast
+VIEW_ABSTRACT_COMMAND := STAGE_INPUT=$(TILE)/finish/rex_tile.odb STAGE_DIR=$(TILE)/views/abstract DESIGN=rex_tile \
+	$(call sdc_modes,func) $(PIN) laypnr -exit flow/tile/abstract.tcl
+view_command = STAGE_INPUT=$(TILE)/finish/rex_tile.odb STAGE_DIR=$(TILE)/views DESIGN=rex_tile \
+	$(call sdc_modes,func) CORNERS=$(1) $(PIN) laypnr -exit flow/tile/views.tcl
+
+$(TILE)/views/inputs.stamp: $(TILE)/finish/rex_tile.odb FORCE
+	@$(STAMP) $@ --text $(call unpinned,$(VIEW_ABSTRACT_COMMAND) $(call view_command,CORNER)) \
+		$(TILE)/finish/rex_tile.def flow/tile/views.tcl flow/tile/abstract.tcl $(BACK_END_SETUP) $(TILE_SDC)
+
+# The abstract script also writes a slow view from placement estimates, which is left in its own folder.
+$(TILE)/views/rex_tile.lef: $(TILE)/views/inputs.stamp
+	@mkdir -p $(@D)/abstract
+	$(call run_stage,abstract,$(VIEW_ABSTRACT_COMMAND))
+	@cp $(@D)/abstract/rex_tile.lef $@
+	@grep "^abstract:" $(@D)/abstract.log
+
+$(TILE)/views/rex_tile_%.lib: $(TILE)/views/inputs.stamp
+	$(call run_stage,view_$*,$(call view_command,$*))
+
 tile-synth: $(TILE)/synth/rex_tile.v
 tile-floorplan: $(TILE)/floorplan/rex_tile.odb
 tile-pdn: $(TILE)/pdn/rex_tile.odb
@@ -144,7 +205,12 @@ tile-check: $(TILE)/place/check_floorplan.txt
 tile-check-selftest: $(TILE)/place/check_selftest.txt
 tile-picture: $(TILE)/place/rex_tile.png
 tile-abstract: $(TILE)/abstract/rex_tile.lef
-tile: tile-place tile-timing tile-picture tile-check
+tile-cts: $(TILE)/cts/rex_tile.odb
+tile-route: $(TILE)/route/rex_tile.odb
+tile-finish: $(TILE)/finish/rex_tile.odb
+tile-views: $(TILE)/views/rex_tile.lef $(foreach corner,$(VIEW_CORNERS),$(TILE)/views/rex_tile_$(corner).lib)
+tile: tile-place tile-timing tile-picture tile-check tile-route
 
-.PHONY: FORCE tile tile-synth tile-floorplan tile-pdn tile-place tile-timing tile-check tile-check-selftest tile-picture tile-abstract tile-early
-.PRECIOUS: $(TILE)/%/inputs.stamp $(TILE)/place/timing_%.stamp
+.PHONY: FORCE tile tile-synth tile-floorplan tile-pdn tile-place tile-timing tile-check tile-check-selftest tile-picture tile-abstract tile-early \
+	tile-cts tile-route tile-finish tile-views
+.PRECIOUS: $(TILE)/%/inputs.stamp $(TILE)/place/timing_%.stamp $(TILE)/views/rex_tile_%.lib
