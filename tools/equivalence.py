@@ -47,6 +47,10 @@ parser.add_argument("--budget", type=int, default=300, help="seconds for eqcheck
 args = parser.parse_args()
 started = time.time()
 
+# take the libraries by absolute path, because eqcheck runs in the check's folder
+args.lib = [os.path.abspath(lib) for lib in args.lib]
+args.box_lib = [os.path.abspath(lib) for lib in args.box_lib]
+
 # check the libraries
 for lib in args.lib + args.box_lib:
     if not os.path.isfile(lib):
