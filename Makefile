@@ -17,6 +17,7 @@ help:
 	@echo "make tile    tile through placement, with timing, floorplan check and picture"
 	@echo "make top     top through placement, with the same checks, on the tile's abstract"
 	@echo "make ci      what continuous integration runs, from a clean build folder"
+	@echo "make signoff every level from its sources, then the whole sign-off"
 	@echo "Give BUILD=FOLDER to build elsewhere than build/."
 
 # model and generated cases
@@ -36,6 +37,12 @@ bench-signoff-tile:
 bench-signoff-top:
 	$(SIGNOFF_RUN) signoff/rex_top.toml --only lock,design,bench,mutants --out $(SIGNOFF_OUT)/rex_top.function
 
+# every level from its sources, then the whole sign-off
+signoff:
+	$(MAKE) tile tile-finish tile-views tile-abstract top
+	$(SIGNOFF_RUN) signoff/rex_tile.toml --out $(SIGNOFF_OUT)/rex_tile
+	$(SIGNOFF_RUN) signoff/rex_top.toml --out $(SIGNOFF_OUT)/rex_top
+
 # continuous integration, one step after the other, each timed
 CI_STEPS := model-test bench-signoff-tile bench-signoff-top tile tile-check-selftest tile-abstract \
 	tile-early top top-early equivalence
@@ -52,4 +59,4 @@ ci:
 	done
 	@echo "ci: all steps passed"
 
-.PHONY: help model-test test bench-signoff-tile bench-signoff-top ci
+.PHONY: help model-test test bench-signoff-tile bench-signoff-top signoff ci

@@ -26,36 +26,40 @@ Findings on the plan
      - serious
      - A register keeps its value while a local activation carries a live
        attempt, and takes the current offset only on a start with none.
-     - model test ``test_restart_keeps_start``; bench ``+test=offsets``
-       (``restart``)
+     - model tests ``test_plus_then_literal_starts_at_the_first_letter``
+       and ``test_repeated_letter_keeps_the_leftmost_start``; bench
+       ``+test=match``
    * - R2
      - A start could not cross an engine boundary: a 20-byte literal at
        states 50 to 69 reported another rule's start.
      - serious
      - A handed-over activation loads the predecessor's register value. The
        order of a handed-over start is given in the interface page.
-     - bench ``+test=offsets`` (``handover_forward``,
-       ``handover_backward``, ``handover_order``)
+     - model tests ``test_forward_crossing_reports_its_own_start`` and
+       ``test_reverse_crossing_reports_its_own_start``; bench
+       ``+test=match`` and the walker of ``+test=images`` (every engine
+       boundary of every tile)
    * - R3
      - One spare queue entry could not hold two trailers while
        ``m_axis_tready`` was low.
      - serious
      - A document starts only when its trailer entry is reserved. Records
        drop when no unreserved entry is left, and are counted.
-     - bench ``+test=trailers`` (``backpressure``)
+     - bench ``+test=stall`` (``stall 2000``, ``stall all lanes``)
    * - R4
      - One tile's image load stalled the whole input stream, and the other
        five fell to 0.8 to 0.94 byte per cycle.
      - serious
      - Feed FIFOs of 10 beats, derived in the specification, loads only when
        needed, and the credit outputs of row S4.
-     - bench ``+test=workload`` and ``+test=credits``
+     - bench ``+test=workload`` (tile 0 alternates images while the
+       others scan), ``+test=b2b`` (a source that ignores credits)
    * - R5
      - A document could not end without a byte, so a beat with
        ``s_axis_tkeep`` all zero, or an empty document, lost its trailer.
      - serious
      - A ``feed_null`` transfer carries only the end of a document.
-     - bench ``+test=trailers`` (``null_end``, ``empty``)
+     - bench ``+test=match`` (``ends``)
    * - R6
      - Both images need one class table, which has no image bit.
      - serious
@@ -75,8 +79,8 @@ Findings on the plan
        twice as far apart as a same-rail grid.
      - serious
      - 2.0% for the top and 0.4% for a tile at virus power.
-     - not run yet: the top's grid on the real bump sites, and sign-off's
-       IR check at both levels
+     - not run yet. The top's grid is built on the real bump sites (288
+       feed points), but sign-off's IR check has not run at either level
    * - R9
      - More than 8 engines cannot be built with 36 SRAMs.
      - serious
@@ -87,19 +91,20 @@ Findings on the plan
      - The tile had no source for its number in the rule ID.
      - minor
      - The hub fills in the tile bits.
-     - bench ``+test=workload`` (records of every tile)
+     - bench ``+test=workload`` and ``+test=images`` (records of every
+       tile)
    * - R11
      - A 16 MiB document's byte count overflowed 24 bits.
      - minor
      - The trailer's count has 25 bits.
-     - model test ``test_count_width``; bench ``+test=offsets``
-       (``long_count``)
+     - model test ``test_record_and_trailer_fields``; bench
+       ``+test=match`` (``count over 2^16``)
    * - R12
      - Bytes in flight could be lost at an image change.
      - minor
      - A lossless valid and ready feed with a skid buffer, and the first
        transfer of a document accepted only after the load.
-     - bench ``+test=images`` (``back_to_back_load``)
+     - bench ``+test=b2b`` (``back to back``)
    * - R13
      - Utilization has two readings, over the L and over the bounding box.
      - minor
@@ -126,15 +131,16 @@ Second set of cases
      - Fixed. A register keeps its value only when a local activation
        carries an attempt. A start with no such activation loads the
        current offset.
-     - model test ``test_dead_attempt``; bench ``+test=offsets``
-       (``dead_attempt``)
+     - model test ``test_failed_attempt_gives_way_to_a_new_start``;
+       bench ``+test=match``
    * - S2
      - A rewritten image that is already loaded was not loaded again, and a
        core reset left the old configuration in use.
      - serious
      - Fixed. A loaded-image valid bit, cleared by core reset, BIST and any
        ring write to the loaded image's words.
-     - bench ``+test=images`` (``rewrite_loaded``)
+     - bench ``+test=images`` (``rewrite loaded``). The core reset part
+       has no directed test yet.
    * - S3
      - A per-engine order matrix cannot rank a start handed over from
        another engine against local ones, so the leftmost match can be lost.
@@ -143,15 +149,18 @@ Second set of cases
        16-way row copy per register) was judged too large for this pass.
        The interface page states the rule that the design follows, and the
        case is listed as a known limit.
-     - bench ``+test=offsets`` (``handover_order``), which checks the
-       stated rule, not the leftmost match
+     - model tests ``test_local_start_before_the_handover_wins_over_the_leftmost``
+       and ``test_handover_before_the_local_start_keeps_the_leftmost``, and
+       bench ``+test=match``, which check the stated rule, not the
+       leftmost match
    * - S4
      - Repeated image loads on one tile held the shared ``s_axis_tready``
        low and starved the other five to 0.89 byte per cycle.
      - serious
      - Fixed. ``s_axis_credit[5:0]`` pulses once for each beat that leaves
        a feed FIFO, so a source can send only what a FIFO can take.
-     - bench ``+test=credits``
+     - bench ``+test=workload``: tile 0 alternates images on 1,024-byte
+       documents while the other five keep 1.0 byte per cycle
    * - S5
      - The ring input had no ready, so words sent just after a reset, or
        while the core was in reset, were lost or misread.
@@ -159,8 +168,8 @@ Second set of cases
      - Fixed. ``ring_in_ready`` stays low until the master, every node and
        the core behind them are out of reset, and while a command is in
        flight.
-     - bench ``+test=reset_ring`` and ``+test=reset_core`` (first access
-       after reset)
+     - bench ``+test=reset`` (a ring command offered in the first cycle
+       after each reset) and ``+test=sweep``
    * - S6
      - Records of back-to-back documents could land on the wrong side of a
        trailer.
@@ -168,4 +177,5 @@ Second set of cases
      - Fixed. Records carry a document tag, and the arbiter writes all of
        a document's records, then its trailer, then the next document's
        records. Drops count in their own document.
-     - bench ``+test=trailers`` (``boundary``)
+     - bench ``+test=b2b`` (the last byte of a document matches in all
+       eight engines and the next follows at once)

@@ -8,7 +8,8 @@ build = "build"
 
 [files]
 synth = "$build/rex_tile/synth/rex_tile.v"
-def = "$build/rex_tile/place/rex_tile.def"
+def = "$build/rex_tile/finish/rex_tile.def"
+gds = "$build/rex_tile/finish/rex_tile.gds"
 
 [[macro]]
 name = "fakeram_256x128"
