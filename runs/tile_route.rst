@@ -189,6 +189,58 @@ Before and after
      - 8
      - 0
 
+Sign-off
+--------
+
+The second full sign-off ran on the finished layout of the final build
+(``tile_be/signoff``, run 2, 77 minutes beside other jobs). It passed 23 checks,
+among them slack, clocks, electrical, parasitics, routing, drc, lvs, grid,
+placement, equiv, rtl, gatesim and power.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Value
+   * - Worst setup slack (``func``, SS)
+     - 29.6
+   * - Worst hold slack (FF, every mode)
+     - 11.3
+   * - Clock pin slew at TT
+     - 31.6 (limit 60)
+   * - Port registers from the mean (``clk``, SS)
+     - 5.5 (limit 45.5)
+   * - Worst pin slew at SS
+     - 255.6 (limit 320)
+   * - Router violations, opens, shorts
+     - 0, 0, 0
+   * - DRC markers beyond the stock rules
+     - 0
+   * - Power in the virus window
+     - 53.4 mW
+
+Five checks failed, none of them in the routing or the timing:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Finding
+   * - ir
+     - 32.5% on VDD and 30.9% on VSS (limit 0.4%) at the point where the
+       solver feeds ``gen_class[3].u_sram.u_macro`` (184.94, 151.2). Away from
+       the macros the cells' rails fall to 0.589 V at (185.7, 107.7), 15.8%,
+       and 1% of the cell pins lie below 0.673 V.
+   * - structure
+     - 22 constant outputs (``rec_data[57]`` and others) and 16 unread
+       inputs (``scan_in[*]``) have no ``[[allow]]`` entry.
+   * - crossings
+     - 281 crossings in ``func`` and ``bist`` have no ``[[crossing]]`` entry.
+   * - mutants
+     - 19 of 30 caught, 63.3% against 85%.
+   * - record
+     - ``runs/signoff.csv`` has no row for ``rex_tile``.
+
 Run times
 ---------
 
@@ -197,16 +249,13 @@ The final build ran each stage once on an otherwise quiet machine: synthesis
 127 s, finish 55 s, abstract 4 s and each timing view 7 to 8 s. A second build
 from an empty folder (``tile_be/repro``) gave the same finished DEF byte for
 byte; with a sign-off running beside it, its clock tree stage took 430 s.
-The full sign-off took 53 minutes.
 
 Open points
 -----------
 
-- The gate-level simulation of the synthesized netlist stops at time 0 on an
-  assertion in ``rex_feed_fifo.sv:104`` of a hub, outside the tile (sign-off
-  run 1, gatesim).
-- The sign-off ``record`` check needs a row in ``runs/signoff.csv``, which a run
-  with ``--record`` writes.
+- The supply grid does not meet the tile's IR drop limit. The grid is fed at
+  its M6 pins alone, and the drop is largest in the north-east quadrant, where
+  the M6 straps stop short of class SRAM 3.
 - The scan chains are not stitched yet. The SI pins hold only their own
   flip-flop's QN, so shift hold was timed on those loops alone. In ``shift`` the
   clock gates' SE is held at 1, so the timer leaves the gated registers

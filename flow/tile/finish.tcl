@@ -1,4 +1,6 @@
 # Tile finish
+
+# read the design with the typical corner too
 set ::env(CORNERS) {slow typical fast}
 source flow/tile/back_end.tcl
 set stage_dir $::env(STAGE_DIR)
@@ -37,7 +39,8 @@ foreach scene {func_fast shift_fast} {
 }
 report_scan_enable
 
-# stream the layout with the cells' own layouts; the fakeram and fakeregfile macros have none
+# stream the layout with the cells' own layouts
+# The fakeram and fakeregfile macros have no layout and stay black boxes.
 puts [exec $::env(PYTHON_EXE) flow/tile/merge_gds.py --def $base.def --tech $::env(KLAYOUT_TECH) \
     --lef $::env(TECH_LEF) {*}$::env(CELL_LEFS) {*}$::env(MACRO_LEFS) --gds {*}$::env(CELL_GDS) \
     --allow-empty {^fake} --top $::env(DESIGN) --out $base.gds]
