@@ -58,6 +58,11 @@ RESET_CORE = 1
 RESET_RING = 2
 
 ALL_TILES = 0x3F
+# Tile 0's march stops at this word of its third element when the bist run resets the core.
+# The two reads lie 16 apart, so an inverted address bit 4 swaps them, and both stay right
+# while the stop moves between words 240 and 255.
+ABANDON_WORD = 248
+ABANDON_READS = (239, 255)
 RANGE_STEP = (1 << 24) | 1
 TEXT_TABLE = b"etaoinshrdlucmfw"
 
@@ -163,8 +168,12 @@ class Program:
             self.poll(tile, REG_BIST_RESULT, 0x100, 0x100, comment=f"wait for BIST on tile {tile}")
             self.ring(tile, False, REG_BIST_RESULT)
 
-    def program(self, tile_words):
-        """Write every tile's nonzero memory words, sharing the common ones over node 6."""
+    def program(self, tile_words, by_value=False):
+        """Write every tile's nonzero memory words, sharing the common ones over node 6.
+
+        by_value writes equal words one after the other, so that the data
+        registers are set once for all of them.
+        """
         keys = sorted(set().union(*tile_words))
         shared = {}
         for key in keys:
@@ -175,6 +184,8 @@ class Program:
         for (select, address), value in sorted(shared.items()):
             self.write_word(NODE_ALL, select, address, value)
         for tile, words in enumerate(tile_words):
+            if by_value:
+                keys = sorted(keys, key=lambda k: (words.get(k, 0), k))
             for key in keys:
                 value = words.get(key, 0)
                 if value != shared.get(key, 0):
@@ -211,6 +222,23 @@ class Program:
                       for _ in range(ENGINES)]
             if scan(rules, classes, doc.data, initial=(offsets, stamps)) != doc.result.matches:
                 raise ValueError(f"tile {doc.tile} document {len(self.docs) - 1} depends on earlier documents")
+
+    def claim_no_drops(self, docs, drain=6):
+        """Mark a tile's documents between two waits as losing no record.
+
+        The queue is empty at a wait, so the stretch is followed cycle by
+        cycle on its own, the queue draining one record every drain cycles.
+        """
+        stream = []
+        for doc in docs:
+            engines = [[] for _ in range(max(len(doc.data), 1))]
+            for m in doc.result.matches:
+                engines[m.offset].append(m.engine)
+            stream.append((len(doc.data), engines))
+        if not burst_drop_safe(stream, drain=drain):
+            raise ValueError(f"tile {docs[0].tile}: records of the stretch can be dropped")
+        for doc in docs:
+            doc.zero_drops = True
 
     def send(self, doc):
         if doc.tile < TILES:
@@ -525,6 +553,22 @@ def bist():
         tile.core_reset()
     for tile in range(TILES):
         p.ring(tile, False, REG_BIST_RESULT, mask=0x100, expect=0, comment=f"tile {tile} BIST not done")
+
+    # read both sides of the stopped march
+    # The third element (up, read 1 and write 0) has cleared the words below the stop.
+    p.note("abandoned words")
+    stopped = p.top.tiles[0]
+    for address in range(256):
+        value = 0 if address < ABANDON_WORD else (1 << 128) - 1
+        for select in range(CLASS_SRAMS):
+            stopped.class_srams[select][address] = value
+        stopped.image_store[address] = value & ((1 << 64) - 1)
+    for select in range(CLASS_SRAMS + 1):
+        p.ring(0, True, REG_MEM_SEL, select)
+        for address in ABANDON_READS:
+            p.ring(0, True, REG_MEM_ADDR, address)
+            p.ring(0, True, REG_MEM_CMD, 2)
+            p.ring(0, False, REG_MEM_DATA0)
     p.note("BIST again")
     p.bist()
     for tile in range(TILES):
@@ -593,7 +637,28 @@ def match():
     p.doc(1, 0, raw(b"x" * 16))
     p.doc(1, 0, raw(b"99 end!"), keep=(0x0000, 0x0001), user_flip=True)
     p.doc(1, 0, raw(b"end!" * 9), null_last=True)
+
+    # register tests in image 1 of tile 0
+    # Write the layout only after tile 0's last match case, so that the cases above keep
+    # their feed, which starves behind tile 5's long document once the source ignores credits.
+    p.wait(tiles=0x01)
+    p.note("offset registers")
+    layout = rex_dense.RegisterLayout()
+    words = dict(layout.class_words())
+    words.update({(MEM_IMAGE, address): value for address, value in layout.image_words().items()})
+    p.program([words] + none[1:], by_value=True)
     p.wait(timeout=160)
+
+    # Tile 0 scans alone from here, so its queue is taken to drain a record every third cycle.
+    p.source(credits=True)
+    docs = []
+    for data in rex_dense.RegisterTexts().documents():
+        doc = p.document(0, 1, raw(data))
+        p.check_history(doc)
+        p.send(doc)
+        docs.append(doc)
+    p.wait(tiles=0x01, timeout=64)
+    p.claim_no_drops(docs, drain=3)
     return p
 
 

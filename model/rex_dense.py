@@ -307,3 +307,167 @@ def short_text():
     """Prologue, a short walk in engine 0 and a seed of engine 5."""
     return DenseTexts.prologue() + bytes([LAUNCH[0]] + [WALK] * 5 + [KILL] * 12 + [SEED[5]] + [WALK] * 4
                                           + [KILL] * 24)
+
+
+# bytes of the register texts
+ORDER = [0x01 + r for r in range(8)]
+STEP = 0x09
+HEAD = 0x0A
+BACK = 0x0B
+QUIET = 0x0C
+
+# local states of an engine in the register layout
+HEAD_REGISTERS = [1, 2, 3, 5, 6, 7]
+BACK_START = 6
+LINE0_DRIVER = 7
+HOLDER = 24
+LISTENER = 40
+LINE1_DRIVER = 60
+TAIL_START = 62
+TAIL = 63
+TAIL_REGISTER = 4
+
+
+class RegisterLayout:
+    """One image that puts the same register tests into every engine.
+
+    Each register has a starter, a holder and a listener. The first six
+    states receive handovers from the engine before, and the tail hands
+    over in both directions. Byte ORDER[r] starts register r and also
+    opens head state r + 1. The engines share one layout, so a class word
+    is the same in all four SRAMs and an image word in all eight engines,
+    and the ring writes each value's data registers once.
+    """
+
+    def __init__(self):
+        self.local = [0] * ENGINE_STATES
+        self.members = {byte: set() for byte in ORDER + [STEP, HEAD, BACK]}
+        self._place()
+
+    def _state(self, state, word, *classes):
+        self.local[state] = word
+        for byte in classes:
+            self.members[byte].add(state)
+
+    def _place(self):
+        # head receivers
+        # Head 0 also starts on its byte, so that it hands its start back to the engine before.
+        self._state(0, START | ACCEPT | window(-2) | HEAD_REGISTERS[0] << REGISTER_SHIFT, HEAD)
+        for s in range(1, 5):
+            self._state(s, ACCEPT | window(-2 - s) | HEAD_REGISTERS[s] << REGISTER_SHIFT, ORDER[s - 1])
+        self._state(5, ACCEPT | window(-6) | HEAD_REGISTERS[5] << REGISTER_SHIFT, ORDER[4])
+
+        # start beside the backward handover, line drivers
+        self._state(BACK_START, START | ACCEPT, BACK)
+        self._state(LINE0_DRIVER, START | DRIVE | 1 << REGISTER_SHIFT, HEAD)
+        self._state(LINE1_DRIVER, START | DRIVE | GLOBAL_SELECT, BACK)
+
+        # starter, holder and listener of each register
+        # The starter listens on line r % 2 and the listener on the other line.
+        for r in range(8):
+            holder = HOLDER + 2 * r
+            line = GLOBAL_SELECT if r % 2 else 0
+            self._state(holder, ACCEPT | window(0, 1) | r << REGISTER_SHIFT, STEP, HEAD, *ORDER)
+            self._state(holder + 1, START | LISTEN | line | r << REGISTER_SHIFT, ORDER[r])
+            self._state(LISTENER + r, ACCEPT | LISTEN | (line ^ GLOBAL_SELECT) | r << REGISTER_SHIFT, ORDER[r])
+
+        # tail start and reporter
+        self._state(TAIL_START, START | TAIL_REGISTER << REGISTER_SHIFT, STEP)
+        self._state(TAIL, ACCEPT | window(-1, 1) | TAIL_REGISTER << REGISTER_SHIFT, STEP, BACK)
+
+    def configs(self):
+        return [self.local[s % ENGINE_STATES] for s in range(STATES)]
+
+    def image_words(self, image=1):
+        base = image * IMAGE_WORDS
+        words = {}
+        for w in range(IMAGE_WORDS):
+            value = sum(self.local[(4 * w + j) % ENGINE_STATES] << (16 * j) for j in range(4))
+            if value:
+                words[base + w] = value
+        return words
+
+    def _pattern(self, byte):
+        return sum(1 << s for s in self.members[byte])
+
+    def class_words(self):
+        words = {}
+        for byte in self.members:
+            local = self._pattern(byte)
+            for sram in range(CLASS_SRAMS):
+                words[(sram, byte)] = local | local << ENGINE_STATES
+        return words
+
+    def class_table(self):
+        table = [0] * 256
+        for byte in self.members:
+            table[byte] = sum(self._pattern(byte) << (ENGINE_STATES * e) for e in range(ENGINES))
+        return table
+
+
+class RegisterTexts:
+    """Documents of the register layout, one group of cases each.
+
+    A case loads every register that it reports, so no document depends
+    on the ones before. A case reports at most two records in each engine,
+    and the quiet bytes after it let the arbiter and the queue drain.
+    """
+
+    def __init__(self, gap=40, lead=4):
+        self.gap = gap
+        self.lead = lead
+
+    def _document(self, cases):
+        out = bytearray([QUIET] * self.lead)
+        for case in cases:
+            out += bytes(case) + bytes([QUIET] * self.gap)
+        return bytes(out)
+
+    def order(self):
+        """Every ordered pair of registers, reported as the second starts and a cycle later."""
+        return self._document([ORDER[first], ORDER[second], STEP]
+                              for first in range(8) for second in range(8) if first != second)
+
+    def handovers(self):
+        """Handovers back from each next engine and into each head state.
+
+        The backward handover comes with a start of register 0 in the same
+        cycle, and the handed-over value ranks first.
+        """
+        cases = [[HEAD, BACK]]
+        cases += [[STEP, ORDER[s - 1] if s else HEAD] for s in range(5)]
+        cases += [[STEP, STEP, ORDER[4]]]
+        return self._document(cases)
+
+    def reloads(self):
+        """Handovers into a head register after its start, and during its attempt.
+
+        Another register starts between the start and the handover, so the
+        handover must update the order. During the attempt the register
+        keeps its start.
+        """
+        cases = []
+        for s in range(5):
+            mine = HEAD_REGISTERS[s]
+            other = next(r for r in ((mine + 3 + n) % 8 for n in range(8)) if r not in (mine, TAIL_REGISTER))
+            receive = ORDER[s - 1] if s else HEAD
+            cases.append([ORDER[mine], QUIET, ORDER[other], STEP, receive])
+            cases.append([ORDER[mine], STEP, receive])
+        return self._document(cases)
+
+    def lines(self):
+        """A global activation of each register on each line, beside a start of the same register.
+
+        An activated starter reports through its holder a cycle later.
+        """
+        cases = []
+        for r in range(8):
+            for line in (0, 1):
+                case = [ORDER[r], QUIET, BACK if line else HEAD, ORDER[r]]
+                if line == r % 2:
+                    case.append(STEP)
+                cases.append(case)
+        return self._document(cases)
+
+    def documents(self):
+        return [self.order(), self.handovers(), self.reloads(), self.lines()]

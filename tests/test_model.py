@@ -295,6 +295,95 @@ def test_dense_documents_do_not_depend_on_earlier_ones():
         assert scan(rules, table, data, initial=initial) == scan(rules, table, data)
 
 
+# register layout of the match run
+def register_records(data):
+    layout = rex_dense.RegisterLayout()
+    return {(m.offset, m.engine): (m.state % ENGINE_STATES, m.start)
+            for m in scan(Rules(layout.configs()), layout.class_table(), data)}
+
+
+def case_offsets(lengths, texts):
+    offsets = []
+    position = texts.lead
+    for length in lengths:
+        offsets.append(position)
+        position += length + texts.gap
+    return offsets
+
+
+def test_register_pairs_report_the_first_started():
+    texts = rex_dense.RegisterTexts()
+    records = register_records(texts.order())
+    pairs = [(first, second) for first in range(8) for second in range(8) if first != second]
+    for (first, _), k in zip(pairs, case_offsets([3] * len(pairs), texts)):
+        for e in range(ENGINES):
+            for end in (k + 1, k + 2):
+                assert records[(end, e)] == (rex_dense.HOLDER + 2 * first, k)
+
+
+def test_register_handovers_carry_their_values():
+    texts = rex_dense.RegisterTexts()
+    records = register_records(texts.handovers())
+    back, *heads, tail = case_offsets([2] * 6 + [3], texts)
+    # the backward handover ranks ahead of the start in the same cycle
+    for e in range(ENGINES - 1):
+        assert records[(back + 1, e)] == (rex_dense.TAIL, back)
+    assert records[(back + 1, ENGINES - 1)] == (rex_dense.BACK_START, back + 1)
+    for e in range(1, ENGINES):
+        for s, k in enumerate(heads):
+            assert records[(k + 1, e)] == (s, k)
+        assert records[(tail + 2, e)] == (5, tail)
+
+
+def test_register_reloads_update_the_order_and_keep_an_attempt():
+    texts = rex_dense.RegisterTexts()
+    records = register_records(texts.reloads())
+    offsets = case_offsets([5, 3] * 5, texts)
+    for s in range(5):
+        after, during = offsets[2 * s], offsets[2 * s + 1]
+        for e in range(1, ENGINES):
+            assert records[(after + 4, e)] == (records[(after + 3, e)][0], after + 2)
+            assert records[(during + 2, e)] == (s, during)
+
+
+def test_register_lines_keep_the_start_of_an_attempt():
+    texts = rex_dense.RegisterTexts()
+    records = register_records(texts.lines())
+    cases = [(r, line) for r in range(8) for line in (0, 1)]
+    lengths = [5 if line == r % 2 else 4 for r, line in cases]
+    for (r, line), k in zip(cases, case_offsets(lengths, texts)):
+        # each driver's byte starts register 1 or 0 too
+        start = k + 2 if (r, line) in ((1, 0), (0, 1)) else k
+        expected = (rex_dense.HOLDER + 2 * r, start) if line == r % 2 else (rex_dense.LISTENER + r, start)
+        for e in range(ENGINES):
+            assert records[(k + 3 + (line == r % 2), e)] == expected
+
+
+def test_register_documents_stand_alone_without_drops():
+    layout = rex_dense.RegisterLayout()
+    rules = Rules(layout.configs())
+    table = layout.class_table()
+    initial = ([[(e * 8 + r) * 1000 for r in range(8)] for e in range(ENGINES)],
+               [[(-1 - r, r % 2, r) for r in reversed(range(8))] for _ in range(ENGINES)])
+    stream = []
+    for data in rex_dense.RegisterTexts().documents():
+        matches = scan(rules, table, data)
+        assert scan(rules, table, data, initial=initial) == matches
+        engines = [[] for _ in data]
+        for m in matches:
+            engines[m.offset].append(m.engine)
+        stream.append((len(data), engines))
+    assert burst_drop_safe(stream, drain=3)
+
+
+def test_register_bytes_are_free_in_the_match_rules_and_texts():
+    ours = set(rex_dense.RegisterLayout().members)
+    assert not {byte for _, byte in gen_cases.match_rules().class_words()} & ours
+    for doc in gen_cases.match().docs:
+        if doc.tile == 0 and doc.image == 0:
+            assert not set(doc.data) & ours
+
+
 # generated files
 def test_cases_are_up_to_date(tmp_path):
     gen_cases.build(tmp_path)
