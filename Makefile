@@ -11,6 +11,8 @@ export FLOW_HOME
 include tools/flow.mk
 include tools/flow_top.mk
 include tools/checks.mk
+include tools/scan.mk
+include scripts/checks.mk
 
 help:
 	@echo "make test    model tests, unit benches and the top bench"
@@ -32,10 +34,10 @@ SIGNOFF_OUT := $(BUILD)/signoff
 SIGNOFF_RUN := $(PIN) signoff run -D build=$(BUILD) -j $(THREADS)
 
 bench-signoff-tile:
-	$(SIGNOFF_RUN) signoff/rex_tile.toml --only lock,design,bench --out $(SIGNOFF_OUT)/rex_tile.function
+	$(SIGNOFF_RUN) signoff/rex_tile.toml --only lock,design,bench,coverage --out $(SIGNOFF_OUT)/rex_tile.function
 
 bench-signoff-top:
-	$(SIGNOFF_RUN) signoff/rex_top.toml --only lock,design,bench,mutants --out $(SIGNOFF_OUT)/rex_top.function
+	$(SIGNOFF_RUN) signoff/rex_top.toml --only lock,design,bench,coverage,mutants --out $(SIGNOFF_OUT)/rex_top.function
 
 # every level from its sources, then the whole sign-off
 signoff:
