@@ -71,3 +71,48 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flip-flops are swapped in and stitched after synthesis"
+
+# record bits that the format holds at zero in the tile
+[[allow]]
+what = "constant_output"
+names = ["rec_data[57]", "rec_data[58]", "rec_data[59]", "rec_data[61]", "rec_data[62]", "rec_data[63]"]
+reason = "bits 59:57 are zero in records and trailers, and the hub writes the tile number into bits 63:61 (interface page, Record format and Trailer format)"
+
+# clock crossings, all in the ring node
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_bist.done_q", "u_bist.fail_q", "u_config.loaded_image_q", "u_config.loaded_valid_q"]
+to = ["u_ring.u_status_sync.stage1_q"]
+reason = "core status read over the ring, each bit through its own two-flop rex_sync; the BIST fail flags settle a cycle before done rises and hold while it is high, so the ring reads them only behind the synchronized done"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ring.request_q", "u_ring.core_ack_q"]
+reason = "request and acknowledge of the ring node's four-phase handshake, each through a two-flop rex_sync into the other clock"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ring.mem_data_q", "u_ring.sel_q", "u_ring.kind_q", "u_ring.mem_addr_q"]
+to = ["u_ring.core_word_q", "u_ring.core_sel_q", "u_ring.core_kind_q", "u_ring.core_addr_q"]
+reason = "command fields held by the ring side from the request until the acknowledge returns, and loaded on clk only by the capture that the synchronized request enables"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ring.core_word_q"]
+to = ["u_ring.mem_data_q"]
+reason = "read word held by the core side from the acknowledge until the request falls, and loaded on ring_clk only when the synchronized acknowledge finishes the command"
+
+# The core ready flag is the core reset released, one clk cycle on, and so counts as a reset.
+[[crossing]]
+scheme = "reset"
+from = ["u_feed.core_ready_q"]
+to = ["u_ring.u_status_sync.stage1_q"]
+modes = ["func"]
+reason = "core reset status read over the ring, through a two-flop rex_sync on ring_clk"
+
+[[crossing]]
+scheme = "reset"
+from = ["u_feed.core_ready_q"]
+to = ["u_ring.u_status_sync.stage1_q"]
+modes = ["bist"]
+reason = "BIST uses the functional reset path and the same rex_sync, with no reset bypass"

@@ -4,15 +4,16 @@ source flow/tile/setup.tcl
 
 # write the abstract, then free the notch
 # write_abstract_lef blocks every layer over the part of the bounding box that lies outside the die
-# polygon, which would keep the top out of its own notch. Each obstruction that lies wholly in the
-# notch is dropped; nothing of the tile is there, as the floorplan check shows.
+# polygon, and on a routed tile its merged shapes reach into the notch too. Every obstruction is
+# clipped to the L, so that the top keeps its own notch; nothing of the tile is there, as the
+# floorplan check shows.
 set base [file join $::env(STAGE_DIR) $::env(DESIGN)]
 write_abstract_lef $base.full.lef
 
 set half [expr {$tile_size / 2}]
 set input [open $base.full.lef]
 set output [open $base.lef w]
-set dropped 0
+set clipped 0
 set in_obstructions 0
 while {[gets $input line] >= 0} {
     if {[regexp {^\s*OBS\s*$} $line]} {
@@ -20,17 +21,24 @@ while {[gets $input line] >= 0} {
     } elseif {$in_obstructions && [regexp {^\s*END\s*$} $line]} {
         set in_obstructions 0
     }
-    if {$in_obstructions && [regexp {^\s*RECT\s+(\S+)\s+(\S+)\s+(\S+)\s+(\S+)} $line -> x0 y0 x1 y1]} {
-        if {$x0 >= $half - 1e-6 && $y1 <= $half + 1e-6} {
-            incr dropped
-            continue
-        }
+    if {!$in_obstructions || ![regexp {^(\s*)RECT\s+(\S+)\s+(\S+)\s+(\S+)\s+(\S+)} $line -> indent x0 y0 x1 y1]
+            || $x1 <= $half || $y0 >= $half} {
+        puts $output $line
+        continue
     }
-    puts $output $line
+
+    # keep the parts west of the notch and north of it
+    incr clipped
+    if {$x0 < $half} {
+        puts $output "${indent}RECT $x0 $y0 $half $y1 ;"
+    }
+    if {$y1 > $half} {
+        puts $output "${indent}RECT [expr {max($x0, $half)}] $half $x1 $y1 ;"
+    }
 }
 close $input
 close $output
-puts "abstract: $dropped obstructions in the notch dropped"
+puts "abstract: $clipped obstructions clipped to the L"
 
 # write the slow timing view of the functional mode
 estimate_parasitics -placement

@@ -21,6 +21,16 @@ foreach corner $scene_corners {
 set_extraction_rules_file $::env(RCX_RULES)
 set_routing_layers -signal $signal_layers -clock M4-M6
 
+# leave scan_en free in shift mode
+# Held at 1, it stops the clock at every clock gate's SE, so that the timer would leave the gated
+# flip-flops' scan paths untimed and repair_timing -hold would not see them. Sign-off holds it.
+proc free_shift_scan_enable {} {
+    if {[dict exists $::env(SDC_MODES) shift]} {
+        set_mode shift
+        unset_case_analysis [get_ports scan_en]
+    }
+}
+
 # time each mode at each corner
 # The SRAMs have one view, which serves every corner under the derates of the constraints.
 foreach {mode sdc} $scene_modes {
@@ -29,6 +39,7 @@ foreach {mode sdc} $scene_modes {
         define_scene ${mode}_$corner -mode $mode -liberty [concat [dict get $corner_libs $corner] $::env(MACRO_LIBS)]
     }
 }
+free_shift_scan_enable
 
 # read the constraints again once the tree stands
 # The port budgets then refer to the register nearest the mean clock arrival, which needs the tree
@@ -38,6 +49,7 @@ proc reread_constraints {} {
     foreach {mode sdc} $::env(SDC_MODES) {
         read_sdc -mode $mode $sdc
     }
+    free_shift_scan_enable
 }
 
 # print the worst setup and hold slack of each scene, in ps
@@ -138,6 +150,7 @@ proc repair_scan_enable {} {
     foreach {mode sdc} $::env(SDC_MODES) {
         read_sdc -mode $mode $sdc
     }
+    free_shift_scan_enable
 }
 
 # print the worst slew on the scan enable tree

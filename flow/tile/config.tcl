@@ -24,10 +24,14 @@ set tap_distance 24
 
 # power grid
 set rail_width 0.018
-# The M5 pitch is the one over the engines. The SRAM columns get every other strap.
-set m5_strap {width 0.12 spacing 0.072 pitch 5.4 offset 0.3}
+# A clock buffer drawing 50 uA between two M5 pairs 5.4 um apart lost 2.3 mV on its rails alone,
+# so the pairs stand 2.7 um apart.
+set m5_strap {width 0.12 spacing 0.072 pitch 2.7 offset 0.3}
 set m6_strap {width 0.288 spacing 0.096 pitch 5.4 offset 0.513}
-set bus_gap 10.8
+# The macros draw 7 to 43 uA/um2 against under 1 for the cells, so their straps are wider and denser,
+# and densest over the queue.
+set macro_m5_strap {width 0.216 spacing 0.072 offset 0.6}
+set macro_m5_pitch {fakeram_256x128 2.7 fakeram_256x64 2.7 fakeregfile_128x64 1.35}
 set supply_pin_layer M6
 
 # routing

@@ -37,6 +37,12 @@ foreach scene {func_slow bist_slow} {
 foreach scene {func_fast shift_fast} {
     report_checks -scenes $scene -path_delay min -group_path_count 5 -format end -digits 1
 }
+
+# write each mode's constraints for the hand-off, with the port budgets resolved on the tree
+foreach {mode sdc} $::env(SDC_MODES) {
+    read_sdc -mode $mode $sdc
+    write_sdc -mode $mode [file join $stage_dir $::env(DESIGN)_$mode.sdc]
+}
 report_scan_enable
 
 # stream the layout with the cells' own layouts

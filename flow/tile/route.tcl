@@ -26,6 +26,15 @@ global_route -congestion_report_file [file join $stage_dir congestion_repaired.r
 estimate_parasitics -global_routing
 report_scenes "repaired "
 
+# repair setup once more on the new routes
+# The hold buffers, most of them on scan paths, and their legalization can push a setup path back
+# over; one endpoint went from +14 to -22 ps that way.
+repair_timing -setup -setup_margin 5
+detailed_placement
+global_route -congestion_report_file [file join $stage_dir congestion_repaired.rpt] -verbose
+estimate_parasitics -global_routing
+report_scenes "setup repaired "
+
 # go on to detailed routing only with setup nearly met
 # A miss of more than 2% of the core period is not closed by routed repair, so it goes back to the tree.
 set worst_setup [tcl::mathfunc::min {*}[lmap scene [sta::scenes] { sta::worst_slack_scene $scene max }]]

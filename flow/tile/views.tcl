@@ -11,7 +11,8 @@ reread_constraints
 report_scenes "view "
 report_clock_tree
 
-# write the functional mode's view
-set view [file join $::env(STAGE_DIR) $::env(DESIGN)_$corner.lib]
-write_timing_model -scene func_$corner -library_name $::env(DESIGN)_$corner $view
-puts "view: wrote $view"
+# write the functional mode's view and the corner's parasitics
+set base [file join $::env(STAGE_DIR) $::env(DESIGN)_$corner]
+write_timing_model -scene func_$corner -library_name $::env(DESIGN)_$corner $base.lib
+write_spef $base.spef
+puts "view: wrote $base.lib and $base.spef"
