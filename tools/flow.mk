@@ -84,11 +84,11 @@ $(TILE)/pdn/rex_tile.odb: $(TILE)/pdn/inputs.stamp
 
 $(TILE)/place/inputs.stamp: $(TILE)/pdn/rex_tile.odb FORCE
 	@$(STAMP) $@ --text $(call unpinned,$(PLACE_COMMAND)) $(TILE)/pdn/rex_tile.def flow/tile/place.tcl \
-		$(TILE_SETUP) $(TILE_SDC)
+		flow/lib/scan_stitch.tcl $(TILE_SETUP) $(TILE_SDC)
 
 $(TILE)/place/rex_tile.odb: $(TILE)/place/inputs.stamp
 	$(call run_stage,place,$(PLACE_COMMAND))
-	@grep -E "^(worst slack|tns)" $(@D)/place.log || true
+	@grep -E "^(scan:|worst slack|tns)" $(@D)/place.log || true
 
 # time the placed tile in each mode at the slow corner
 timing_command = STAGE_INPUT=$(TILE)/place/rex_tile.odb STAGE_DIR=$(TILE)/place DESIGN=rex_tile \
@@ -196,6 +196,16 @@ $(TILE)/views/rex_tile.lef: $(TILE)/views/inputs.stamp
 $(TILE)/views/rex_tile_%.lib: $(TILE)/views/inputs.stamp
 	$(call run_stage,view_$*,$(call view_command,$*))
 
+# gather the hand-off for the top in the views folder: abstract, timing views and parasitics by corner,
+# with the layout, netlist, constraints and scan chain lists of the finished tile
+HANDOFF_FILES := rex_tile.gds rex_tile.def rex_tile.v $(foreach mode,$(BACK_END_MODES),rex_tile_$(mode).sdc)
+
+tile-handoff: tile-views
+	@cp $(foreach file,$(HANDOFF_FILES),$(TILE)/finish/$(file)) $(TILE)/place/scan_chains.txt $(TILE)/place/scan_order.txt \
+		$(TILE)/views/
+	@cd $(TILE)/views && ls -l rex_tile.lef $(foreach corner,$(VIEW_CORNERS),rex_tile_$(corner).lib rex_tile_$(corner).spef) \
+		$(HANDOFF_FILES) scan_chains.txt scan_order.txt
+
 tile-synth: $(TILE)/synth/rex_tile.v
 tile-floorplan: $(TILE)/floorplan/rex_tile.odb
 tile-pdn: $(TILE)/pdn/rex_tile.odb
@@ -210,7 +220,8 @@ tile-route: $(TILE)/route/rex_tile.odb
 tile-finish: $(TILE)/finish/rex_tile.odb
 tile-views: $(TILE)/views/rex_tile.lef $(foreach corner,$(VIEW_CORNERS),$(TILE)/views/rex_tile_$(corner).lib)
 tile: tile-place tile-timing tile-picture tile-check tile-route
+tile-all: tile tile-finish tile-handoff
 
 .PHONY: FORCE tile tile-synth tile-floorplan tile-pdn tile-place tile-timing tile-check tile-check-selftest tile-picture tile-abstract tile-early \
-	tile-cts tile-route tile-finish tile-views
+	tile-cts tile-route tile-finish tile-views tile-handoff tile-all
 .PRECIOUS: $(TILE)/%/inputs.stamp $(TILE)/place/timing_%.stamp $(TILE)/views/rex_tile_%.lib
