@@ -1,4 +1,4 @@
-# Top constraints shared by the modes
+# Top constraints common to the modes
 
 # clocks
 set core_period [dict get {func 909 bist 909 shift 10000} $top_mode]
@@ -34,7 +34,11 @@ switch $top_mode {
 }
 
 # port drivers and loads
-set_driving_cell -lib_cell BUFx2_ASAP7_75t_L -pin Y [all_inputs]
+# The top's timing views are written without the driving cell, which would be counted into every
+# arc of the view and again by the chip that drives the port.
+if {![info exists ::top_views]} {
+    set_driving_cell -lib_cell BUFx2_ASAP7_75t_L -pin Y [all_inputs]
+}
 set_load 5 [all_outputs]
 
 # port groups

@@ -3,12 +3,19 @@ include = "signoff/rex_top.limits.toml"
 design = "design.json"
 
 # the flows' output folder, -D build=FOLDER for a build kept elsewhere
+# The tile's timing views, layout and sign-off report follow the same way: -D tile_views=FOLDER,
+# -D tile_gds=FILE and -D tile_report=FILE. The views default to the abstract's, which the early
+# run of a placed top reads.
 [vars]
 build = "build"
+tile_views = "build/rex_tile/abstract"
+tile_gds = "build/rex_tile/finish/rex_tile.gds"
+tile_report = "build/signoff/rex_tile/report.json"
 
 [files]
 synth = "$build/rex_top/synth/rex_top.v"
-def = "$build/rex_top/place/rex_top.def"
+def = "$build/rex_top/finish/rex_top.def"
+gds = "$build/rex_top/finish/rex_top.gds"
 
 [[macro]]
 name = "fakeram_256x128"
@@ -22,11 +29,13 @@ model = ["tb/macros/fakeram_256x64.sv"]
 name = "fakeregfile_128x64"
 model = ["tb/macros/fakeregfile_128x64.sv"]
 
+# The top is laid out on the tile's abstract cut back to its L, which is the LEF named here.
 [[macro]]
 name = "rex_tile"
-lef = "$build/rex_tile/abstract/rex_tile.lef"
-lib = { slow = "$build/rex_tile/abstract/rex_tile_slow.lib", typical = "$build/rex_tile/abstract/rex_tile_typical.lib", fast = "$build/rex_tile/abstract/rex_tile_fast.lib" }
-report = "$build/signoff/rex_tile"
+lef = "$build/rex_top/views/rex_tile.lef"
+gds = "$tile_gds"
+lib = { slow = "$tile_views/rex_tile_slow.lib", typical = "$tile_views/rex_tile_typical.lib", fast = "$tile_views/rex_tile_fast.lib" }
+report = "$tile_report"
 
 [[mode]]
 name = "func"
@@ -74,7 +83,10 @@ input_ns = [0.0, 4.0]
 output_ns = [0.0, 4.0]
 
 # feed points: the three M9 straps under each bump, as the power grid stage lists them in bumps.txt
+# The tile's view carries no power, so each tile counts with the power of the tile's own sign-off
+# run in the virus window (52.95 mW), rounded up.
 [power]
+macro_mw.rex_tile = 53.0
 sources.VDD = [
     ["M9", 25.624, 29.12], ["M9", 30.424, 29.12], ["M9", 35.224, 29.12],
     ["M9", 125.624, 29.12], ["M9", 130.424, 29.12], ["M9", 135.224, 29.12],

@@ -28,6 +28,7 @@ set north_layer M5
 
 # routing
 set signal_layers M2-M7
+set clock_layers M4-M7
 
 # power grid
 set rail_width 0.018
@@ -41,3 +42,11 @@ set m8_m9_cut_pitch 0.114
 
 # placement
 set place_density 0.55
+
+# clock tree
+# The slow-corner slew aim keeps the typical clock pin slew under 60 ps, and the skew limit leaves
+# the port registers well inside 5% of the core period.
+set clock_buffers {4 6f 8 12f 16f 24}
+set clock_root_buffer BUFx24_ASAP7_75t_L
+set clock_max_skew 25
+set clock_max_slew 75

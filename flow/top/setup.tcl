@@ -21,7 +21,10 @@ if {[file extension $stage_input] eq ".v"} {
 }
 
 # constraints and wire values
-read_sdc $::env(SDC_FILE)
+# The back-end stages read one file for each mode once every corner's libraries are in.
+if {$::env(SDC_FILE) ne ""} {
+    read_sdc $::env(SDC_FILE)
+}
 source $::env(RC_TCL)
 set_dont_use $::env(DONT_USE)
 if {[file extension $stage_input] ne ".v"} {
