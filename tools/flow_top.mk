@@ -33,9 +33,22 @@ TOP_TILE_LEF := $(TOP)/views/rex_tile.lef
 $(TILE_SLOW_LIB): $(TILE_LEF)
 
 # keep only the tile's obstructions that the top's placer and router read
-$(TOP_TILE_LEF): $(TILE_LEF) flow/top/lean_abstract.tcl
+# A routed tile's abstract is also redrawn next to its notch pins from the tile's layout, which
+# only a finished tile has.
+TILE_GDS ?= $(TILE_VIEWS)/../finish/rex_tile.gds
+TILE_GDS_FOUND := $(wildcard $(TILE_GDS))
+TOP_KLAYOUT_TECH := $(PLATFORM_DIR)/KLayout/asap7.lyt
+TOP_TILE_LEF_COMMAND = lean $(TILE_LEF) $(TILE_GDS_FOUND)
+
+$(TOP)/views/tile_lef.stamp: FORCE
 	@mkdir -p $(@D)
-	tclsh flow/top/lean_abstract.tcl $(TOP_TECH_LEF) $(TILE_LEF) $@
+	@$(TOP_STAMP) $@ --text '$(TOP_TILE_LEF_COMMAND)' $(TILE_LEF) flow/top/lean_abstract.tcl \
+		flow/top/pin_obstructions.py $(TILE_GDS_FOUND)
+
+$(TOP_TILE_LEF): $(TOP)/views/tile_lef.stamp
+	tclsh flow/top/lean_abstract.tcl $(TOP_TECH_LEF) $(TILE_LEF) $(if $(TILE_GDS_FOUND),$@.lean,$@)
+	$(if $(TILE_GDS_FOUND),$(TOP_PIN) python3 flow/top/pin_obstructions.py --lef $@.lean --gds $(TILE_GDS) \
+		--tech $(TOP_KLAYOUT_TECH) --cell rex_tile --out $@)
 
 # top sources; give TOP_RTL on the command line to try another netlist
 TOP_RTL ?= $(shell python3 -c "import json; print(' '.join(json.load(open('design.json'))['files']))")
@@ -87,9 +100,11 @@ $(TOP)/floorplan/rex_top.odb: $(TOP)/floorplan/inputs.stamp
 	$(call top_stage,floorplan,$(TOP_FLOORPLAN_COMMAND))
 	@grep -E "^floorplan:" $(@D)/floorplan.log
 
+# Each stage reads the tile from the database before it, which the DEF does not show, so the tile's
+# LEF is stamped with every stage.
 $(TOP)/pdn/inputs.stamp: $(TOP)/floorplan/rex_top.odb FORCE
 	@$(TOP_STAMP) $@ --text $(call top_unpinned,$(TOP_PDN_COMMAND)) $(TOP)/floorplan/rex_top.def \
-		flow/top/pdn.tcl $(TOP_SETUP) $(TOP_SDC)
+		flow/top/pdn.tcl $(TOP_SETUP) $(TOP_SDC) $(TOP_TILE_LEF)
 
 $(TOP)/pdn/rex_top.odb: $(TOP)/pdn/inputs.stamp
 	$(call top_stage,pdn,$(TOP_PDN_COMMAND))
@@ -97,7 +112,7 @@ $(TOP)/pdn/rex_top.odb: $(TOP)/pdn/inputs.stamp
 
 $(TOP)/place/inputs.stamp: $(TOP)/pdn/rex_top.odb FORCE
 	@$(TOP_STAMP) $@ --text $(call top_unpinned,$(TOP_PLACE_COMMAND)) $(TOP)/pdn/rex_top.def \
-		flow/top/place.tcl $(TOP_SETUP) $(TOP_SDC)
+		flow/top/place.tcl $(TOP_SETUP) $(TOP_SDC) $(TOP_TILE_LEF) $(TILE_SLOW_LIB)
 
 $(TOP)/place/rex_top.odb: $(TOP)/place/inputs.stamp
 	$(call top_stage,place,$(TOP_PLACE_COMMAND))
@@ -108,22 +123,23 @@ top_timing_command = $(call top_layout,$(TOP)/place/rex_top.odb,place,timing,con
 
 $(TOP)/place/timing_%.stamp: $(TOP)/place/rex_top.odb FORCE
 	@$(TOP_STAMP) $@ --text $(call top_unpinned,$(call top_timing_command,$*)) $(TOP)/place/rex_top.def \
-		flow/top/timing.tcl $(TOP_SETUP) $(TOP_SDC)
+		flow/top/timing.tcl $(TOP_SETUP) $(TOP_SDC) $(TILE_SLOW_LIB)
 
 $(TOP)/place/timing_%.log: $(TOP)/place/timing_%.stamp
 	$(call top_stage,timing_$*,$(call top_timing_command,$*))
 	@grep -E "^(mode|worst slack|tns)" $@
 
 # floorplan check and picture of the placed top
+# The check reads the tile as the top's stages do, cut back to its L.
 $(TOP)/place/check_top_floorplan.txt: $(TOP)/place/rex_top.odb scripts/check_top_floorplan.py flow/tile/config.tcl
 	python3 scripts/check_top_floorplan.py --def $(TOP)/place/rex_top.def --tile-config flow/tile/config.tcl \
-		--lef $(TOP_TECH_LEF) $(TOP_CELL_LEFS) $(TILE_LEF) | tee $@.new
+		--lef $(TOP_TECH_LEF) $(TOP_CELL_LEFS) $(TOP_TILE_LEF) | tee $@.new
 	@mv $@.new $@
 
 # the check must catch each planted fault in a copy of the placed layout
 top-check-self-test: $(TOP)/place/rex_top.odb scripts/check_top_floorplan.py
 	python3 scripts/check_top_floorplan.py --def $(TOP)/place/rex_top.def --tile-config flow/tile/config.tcl \
-		--lef $(TOP_TECH_LEF) $(TOP_CELL_LEFS) $(TILE_LEF) --self-test
+		--lef $(TOP_TECH_LEF) $(TOP_CELL_LEFS) $(TOP_TILE_LEF) --self-test
 
 $(TOP)/place/rex_top.png: $(TOP)/place/rex_top.odb flow/top/picture.tcl
 	PICTURE_DEF=$(TOP)/place/rex_top.def PICTURE_PNG=$(abspath $@) TECH_LEF=$(TOP_TECH_LEF) \
@@ -137,6 +153,97 @@ top-early: $(TOP)/place/rex_top.odb
 	$(TOP_PIN) signoff run signoff/rex_top.toml -D build=$(BUILD) --early $(TOP)/place/rex_top.def \
 		--out $(TOP_EARLY_OUT) -j $(THREADS)
 
+# back end: scan segments, clock tree, routing, finish and hand-off views
+# Every stage times func, shift and bist at the slow and fast corners, with the tile's view of each.
+TOP_FAST_LIBS := $(foreach vt,LVT SLVT RVT,$(call top_vt_libs,$(vt),FF))
+TOP_TYPICAL_LIBS := $(foreach vt,LVT SLVT RVT,$(call top_vt_libs,$(vt),TT))
+TILE_FAST_LIB := $(TILE_VIEWS)/rex_tile_fast.lib
+TILE_TYPICAL_LIB := $(TILE_VIEWS)/rex_tile_typical.lib
+TOP_RCX_RULES := $(PLATFORM_DIR)/rcx_patterns.rules
+TOP_CELL_GDS := $(foreach vt,L SL R,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+TOP_MODES := func shift bist
+TOP_BACK_END_SETUP := $(TOP_SETUP) flow/top/back_end.tcl
+# laypnr's repair also buffers nets into and over hardened blocks against noise from their
+# neighbours, which no limit asks for. At the top it added 9,024 buffers on global routes.
+TOP_LAYOUT_SETTINGS := set_signoff_parts -noise_cures 0
+TOP_TILE_VIEWS := $(TILE_SLOW_LIB) $(TILE_FAST_LIB) $(TILE_TYPICAL_LIB) $(TOP_TILE_LEF)
+top_back_end = STAGE_INPUT=$(1) STAGE_DIR=$(TOP)/$(2) DESIGN=rex_top SDC_FILE= \
+	SDC_MODES="$(foreach mode,$(TOP_MODES),$(mode) constraints/rex_top_$(mode).sdc)" \
+	TECH_LEF=$(TOP_TECH_LEF) CELL_LEFS="$(TOP_CELL_LEFS)" TILE_LEF=$(TOP_TILE_LEF) \
+	SLOW_LIBS="$(TOP_SLOW_LIBS)" FAST_LIBS="$(TOP_FAST_LIBS)" TYPICAL_LIBS="$(TOP_TYPICAL_LIBS)" \
+	TILE_LIB=$(TILE_SLOW_LIB) TILE_FAST_LIB=$(TILE_FAST_LIB) TILE_TYPICAL_LIB=$(TILE_TYPICAL_LIB) \
+	TRACKS_TCL=$(PLATFORM_DIR)/openRoad/make_tracks.tcl RC_TCL=$(PLATFORM_DIR)/setRC.tcl \
+	RCX_RULES=$(TOP_RCX_RULES) DONT_USE="$(TOP_DONT_USE)" THREADS=$(THREADS) \
+	LAYOUT_SETTINGS="$(TOP_LAYOUT_SETTINGS)" $(4) $(TOP_PIN) laypnr -exit flow/top/$(3).tcl
+TOP_SCAN_COMMAND := $(call top_layout,$(TOP)/place/rex_top.odb,scan,scan,constraints/rex_top_func.sdc)
+TOP_CTS_COMMAND := $(call top_back_end,$(TOP)/scan/rex_top.odb,cts,cts)
+TOP_ROUTE_COMMAND := $(call top_back_end,$(TOP)/cts/rex_top.odb,route,route)
+TOP_FINISH_COMMAND := $(call top_back_end,$(TOP)/route/rex_top.odb,finish,finish,\
+	KLAYOUT_TECH=$(TOP_KLAYOUT_TECH) CELL_GDS="$(TOP_CELL_GDS)" TILE_GDS=$(TILE_GDS) PYTHON_EXE=$(PYTHON_EXE))
+
+$(TOP)/scan/inputs.stamp: $(TOP)/place/rex_top.odb FORCE
+	@$(TOP_STAMP) $@ --text $(call top_unpinned,$(TOP_SCAN_COMMAND)) $(TOP)/place/rex_top.def \
+		flow/top/scan.tcl flow/lib/scan_stitch.tcl $(TOP_SETUP) $(TOP_SDC) $(TOP_TILE_LEF)
+
+$(TOP)/scan/rex_top.odb: $(TOP)/scan/inputs.stamp
+	$(call top_stage,scan,$(TOP_SCAN_COMMAND))
+	@grep -E "^scan:" $(@D)/scan.log
+
+$(TOP)/cts/inputs.stamp: $(TOP)/scan/rex_top.odb FORCE
+	@$(TOP_STAMP) $@ --text $(call top_unpinned,$(TOP_CTS_COMMAND)) $(TOP)/scan/rex_top.def \
+		flow/top/cts.tcl $(TOP_BACK_END_SETUP) $(TOP_SDC) $(TOP_TILE_VIEWS)
+
+$(TOP)/cts/rex_top.odb: $(TOP)/cts/inputs.stamp
+	$(call top_stage,cts,$(TOP_CTS_COMMAND))
+	@grep -E "^(tree|repaired) |^clock " $(@D)/cts.log
+
+$(TOP)/route/inputs.stamp: $(TOP)/cts/rex_top.odb FORCE
+	@$(TOP_STAMP) $@ --text $(call top_unpinned,$(TOP_ROUTE_COMMAND)) $(TOP)/cts/rex_top.def \
+		flow/top/route.tcl $(TOP_BACK_END_SETUP) $(TOP_SDC) $(TOP_TILE_VIEWS)
+
+$(TOP)/route/rex_top.odb: $(TOP)/route/inputs.stamp
+	$(call top_stage,route,$(TOP_ROUTE_COMMAND))
+	@grep -E "^(route:|routed )" $(@D)/route.log
+
+$(TOP)/finish/inputs.stamp: $(TOP)/route/rex_top.odb FORCE
+	@$(TOP_STAMP) $@ --text $(call top_unpinned,$(TOP_FINISH_COMMAND)) $(TOP)/route/rex_top.def \
+		flow/top/finish.tcl flow/top/merge_gds.py $(TOP_BACK_END_SETUP) $(TOP_SDC) $(TOP_TILE_VIEWS) $(TILE_GDS)
+
+$(TOP)/finish/rex_top.odb: $(TOP)/finish/inputs.stamp
+	$(call top_stage,finish,$(TOP_FINISH_COMMAND))
+	@grep -E "^(finish:|merge:)" $(@D)/finish.log
+
+# hand-off views, each corner's timing view in a session of its own, from the constraints without
+# the ports' driving cell
+TOP_VIEWS := $(TOP)/views
+TOP_VIEW_CORNERS := slow typical fast
+top_view_command = $(call top_back_end,$(TOP)/finish/rex_top.odb,views,views,CORNERS=$(1))
+TOP_ABSTRACT_COMMAND := $(call top_back_end,$(TOP)/finish/rex_top.odb,views,abstract)
+
+$(TOP_VIEWS)/inputs.stamp: $(TOP)/finish/rex_top.odb FORCE
+	@mkdir -p $(@D)
+	@$(TOP_STAMP) $@ --text $(call top_unpinned,$(TOP_ABSTRACT_COMMAND) $(call top_view_command,CORNER)) \
+		$(TOP)/finish/rex_top.def flow/top/views.tcl flow/top/abstract.tcl $(TOP_BACK_END_SETUP) $(TOP_SDC) \
+		$(TOP_TILE_VIEWS)
+
+$(TOP_VIEWS)/rex_top.lef: $(TOP_VIEWS)/inputs.stamp
+	$(call top_stage,abstract,$(TOP_ABSTRACT_COMMAND))
+	@grep "^abstract:" $(@D)/abstract.log
+
+$(TOP_VIEWS)/rex_top_%.lib: $(TOP_VIEWS)/inputs.stamp
+	$(call top_stage,view_$*,$(call top_view_command,$*))
+	@grep "^view:" $(@D)/view_$*.log
+
+# netlist, parasitics, constraints and layout beside the views
+$(TOP_VIEWS)/handoff.txt: $(TOP_VIEWS)/rex_top.lef $(foreach corner,$(TOP_VIEW_CORNERS),$(TOP_VIEWS)/rex_top_$(corner).lib)
+	cp $(TOP)/finish/rex_top.v $(TOP)/finish/rex_top.gds $(TOP)/finish/rex_top.def $(@D)/
+	cp $(foreach corner,$(TOP_VIEW_CORNERS),$(TOP)/finish/rex_top_$(corner).spef) $(@D)/
+	cp $(foreach mode,$(TOP_MODES),constraints/rex_top_$(mode).sdc) constraints/rex_top_common.tcl $(@D)/
+	cd $(@D) && sha256sum rex_top.lef rex_top_*.lib rex_top.v rex_top.gds rex_top.def rex_top_*.spef \
+		rex_top_*.sdc rex_top_common.tcl > $(@F).new
+	@mv $@.new $@
+	@echo "top-handoff: $$(wc -l < $@) files in $(@D)"
+
 top-synth: $(TOP)/synth/rex_top.v
 top-floorplan: $(TOP)/floorplan/rex_top.odb
 top-pdn: $(TOP)/pdn/rex_top.odb
@@ -145,7 +252,14 @@ top-timing: $(TOP)/place/timing_func.log $(TOP)/place/timing_bist.log
 top-check: $(TOP)/place/check_top_floorplan.txt
 top-picture: $(TOP)/place/rex_top.png
 top: top-place top-timing top-check top-check-self-test top-picture
+top-scan: $(TOP)/scan/rex_top.odb
+top-cts: $(TOP)/cts/rex_top.odb
+top-route: $(TOP)/route/rex_top.odb
+top-finish: $(TOP)/finish/rex_top.odb
+top-handoff: $(TOP_VIEWS)/handoff.txt
+top-all: top top-handoff
 
 .PHONY: FORCE top top-synth top-floorplan top-pdn top-place top-timing top-check top-check-self-test \
-	top-picture top-early
-.PRECIOUS: $(TOP)/%/inputs.stamp $(TOP)/place/timing_%.stamp
+	top-picture top-early top-scan top-cts top-route top-finish top-handoff top-all
+.PRECIOUS: $(TOP)/%/inputs.stamp $(TOP)/place/timing_%.stamp $(TOP_VIEWS)/inputs.stamp $(TOP)/views/tile_lef.stamp \
+	$(TOP_VIEWS)/rex_top_%.lib
