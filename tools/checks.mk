@@ -19,7 +19,7 @@ TOP_EQ := $(BUILD)/rex_top/equivalence
 
 # last stage of each level to bring up to date before the check
 TILE_EQ_STAGE ?= finish
-TOP_EQ_STAGE ?= place
+TOP_EQ_STAGE ?= finish
 
 # list the netlists from that stage back to synthesis; the first that exists is checked
 # Give TILE_EQ_NETLISTS or TOP_EQ_NETLISTS on the command line to check another netlist.

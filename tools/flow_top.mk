@@ -24,7 +24,7 @@ TOP_SLOW_LIBS := $(foreach vt,LVT SLVT RVT,$(call top_vt_libs,$(vt),SS))
 TOP_DONT_USE := DFFHQx4_ASAP7_75t_* *x1p*_ASAP7* *xp*_ASAP7*
 
 # tile views; give TILE_VIEWS on the command line to try other ones
-TILE_VIEWS ?= $(BUILD)/rex_tile/abstract
+TILE_VIEWS ?= $(BUILD)/rex_tile/views
 TILE_LEF := $(TILE_VIEWS)/rex_tile.lef
 TILE_SLOW_LIB := $(TILE_VIEWS)/rex_tile_slow.lib
 TOP_TILE_LEF := $(TOP)/views/rex_tile.lef
@@ -150,8 +150,9 @@ $(TOP)/place/rex_top.png: $(TOP)/place/rex_top.odb flow/top/picture.tcl
 # early sign-off of the placed top, reading the tile's views from this build
 TOP_EARLY_OUT ?= $(BUILD)/signoff/rex_top.early
 top-early: $(TOP)/place/rex_top.odb
-	$(TOP_PIN) signoff run signoff/rex_top.toml -D build=$(BUILD) --early $(TOP)/place/rex_top.def \
-		--out $(TOP_EARLY_OUT) -j $(THREADS)
+	$(TOP_PIN) signoff run signoff/rex_top.toml -D build=$(BUILD) -D tile_views=$(TILE_VIEWS) \
+		-D tile_gds=$(TILE_GDS) -D tile_report=$(BUILD)/signoff/rex_tile/report.json \
+		--early $(TOP)/place/rex_top.def --out $(TOP_EARLY_OUT) -j $(THREADS)
 
 # back end: scan segments, clock tree, routing, finish and hand-off views
 # Every stage times func, shift and bist at the slow and fast corners, with the tile's view of each.
