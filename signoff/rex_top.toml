@@ -4,11 +4,10 @@ design = "design.json"
 
 # the flows' output folder, -D build=FOLDER for a build kept elsewhere
 # The tile's timing views, layout and sign-off report follow the same way: -D tile_views=FOLDER,
-# -D tile_gds=FILE and -D tile_report=FILE. The views default to the abstract's, which the early
-# run of a placed top reads.
+# -D tile_gds=FILE and -D tile_report=FILE.
 [vars]
 build = "build"
-tile_views = "build/rex_tile/abstract"
+tile_views = "build/rex_tile/views"
 tile_gds = "build/rex_tile/finish/rex_tile.gds"
 tile_report = "build/signoff/rex_tile/report.json"
 
