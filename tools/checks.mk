@@ -67,7 +67,7 @@ equivalence-tile: $(call stage_target,$(TILE_EQ_STAGE),$(TILE),rex_tile) $(TILE_
 equivalence-top: $(call stage_target,$(TOP_EQ_STAGE),$(TOP),rex_top) $(TOP_EQ)/synth/stages/hints.lec
 	@$(TOP_PIN) $(EQUIVALENCE) --top rex_top --work $(TOP_EQ) --netlist $(TOP_EQ_NETLISTS) \
 		--rtl $(TOP_RTL) --lib $(TOP_SLOW_LIBS) --blackbox rex_tile --box-lib $(TILE_SLOW_LIB) \
-		--clock clk ring_clk --hints $(TOP_EQ)/synth/stages --threads $(THREADS) --budget $(EQ_BUDGET)
+		--clock clk ring_clk --scan-head u_tile0 --hints $(TOP_EQ)/synth/stages --threads $(THREADS) --budget $(EQ_BUDGET)
 
 equivalence: equivalence-tile equivalence-top
 
