@@ -63,6 +63,13 @@ signoff:
 	$(SIGNOFF_RUN) $(TOP_SIGNOFF_VIEWS) signoff/rex_top.toml $(RECORD) --out $(SIGNOFF_OUT)/rex_top
 	$(MAKE) own-checks scan-sim
 
+# the top's feed points in its sign-off configuration, from the power grid stage
+bump-sources: $(TOP)/pdn/rex_top.odb
+	python3 scripts/bump_sources.py --bumps $(TOP)/pdn/bumps.txt --config signoff/rex_top.toml
+
+bump-sources-check: $(TOP)/pdn/rex_top.odb
+	python3 scripts/bump_sources.py --bumps $(TOP)/pdn/bumps.txt --config signoff/rex_top.toml --check
+
 # pictures of both routed levels, as the documents show them
 route-pictures: $(TILE)/route/rex_tile.odb $(TOP)/route/rex_top.odb
 	PICTURE_DEF=$(TILE)/route/rex_tile.def PICTURE_PNG=$(abspath $(TILE)/route/rex_tile.png) QT_QPA_PLATFORM=offscreen \
@@ -76,7 +83,7 @@ route-pictures: $(TILE)/route/rex_tile.odb $(TOP)/route/rex_top.odb
 # Both levels are laid out through detailed routing and their hand-off views. The checks and
 # simulations run on the cores of the tile flow, since the machine may have no others.
 CI_STEPS := model-test bench-signoff-tile bench-signoff-top tile route-check-tile route-check-selftest \
-	tile-check-selftest tile-handoff tile-early top top-handoff route-check-top top-early equivalence \
+	tile-check-selftest tile-handoff tile-early top bump-sources-check top-handoff route-check-top top-early equivalence \
 	own-check-utilization own-check-channels own-check-slvt scan-shift-tile scan-shift-top
 CI_PINS := SCAN_CPUS=$(CPUS) CHECK_CPUS=$(CPUS)
 
@@ -93,4 +100,4 @@ ci:
 	@echo "ci: all steps passed"
 
 .PHONY: help model-test test bench-signoff-tile bench-signoff-top route-check-tile route-check-top \
-	route-check-selftest route-pictures signoff ci
+	route-check-selftest route-pictures bump-sources bump-sources-check signoff ci

@@ -67,6 +67,56 @@ def add_block(layout, name, gds, kit_cells):
     print(f"merge: {name} from {gds}, {common} kit cells common with the top, {added} cells of its own")
 
 
+# DEF orientations as KLayout's rotation (quarter turns) and mirror at the x axis
+ORIENTATIONS = {"N": (0, False), "S": (2, False), "FN": (2, True), "FS": (0, True)}
+
+
+def place_blocks(layout, top, def_file, lef_files, names):
+    # Place each hardened block again from the DEF. The DEF reader puts a block whose cell is still
+    # empty at its DEF point with no size, so a mirrored block lands a whole height off; the offset
+    # of a placed block must instead bring the lower left of its turned outline to that point.
+    sizes = {}
+    for path in lef_files:
+        macro = None
+        with open(path) as lef:
+            for line in lef:
+                words = line.split()
+                if words[:1] == ["MACRO"]:
+                    macro = words[1]
+                elif words[:1] == ["SIZE"] and macro in names:
+                    sizes[macro] = (float(words[1]), float(words[3]))
+    placement = re.compile(r"^\s*-\s+(\S+)\s+(\S+)\s+\+\s+(?:PLACED|FIXED)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)\s+(\w+)")
+    units = None
+    components = []
+    with open(def_file) as design:
+        for line in design:
+            if units is None and line.startswith("UNITS DISTANCE MICRONS"):
+                units = int(line.split()[3])
+            match = placement.match(line)
+            if match and match.group(2) in names:
+                components.append(match.groups())
+    if units is None:
+        sys.exit(f"merge: {def_file} gives no distance units")
+    for name in names:
+        cell = layout.cell(name)
+        if name not in sizes:
+            sys.exit(f"merge: no LEF gives the size of {name}")
+        for instance in list(top.each_inst()):
+            if instance.cell_index == cell.cell_index():
+                instance.delete()
+    for instance_name, master, x, y, orientation in components:
+        if orientation not in ORIENTATIONS:
+            sys.exit(f"merge: {instance_name} has the orientation {orientation}, which this merge does not place")
+        rotation, mirror = ORIENTATIONS[orientation]
+        width, height = (round(value / layout.dbu) for value in sizes[master])
+        turned = db.Trans(rotation, mirror, 0, 0) * db.Box(0, 0, width, height)
+        scale = 1 / (units * layout.dbu)
+        offset_x = round(int(x) * scale) - turned.left
+        offset_y = round(int(y) * scale) - turned.bottom
+        top.insert(db.CellInstArray(layout.cell(master).cell_index(), db.Trans(rotation, mirror, offset_x, offset_y)))
+        print(f"merge: {instance_name} placed {orientation} at ({int(x) / units}, {int(y) / units}) um")
+
+
 def main():
     parser = argparse.ArgumentParser(description="Stream a routed top DEF to GDS with its cells and blocks.")
     parser.add_argument("--def", dest="def_file", required=True)
@@ -97,6 +147,7 @@ def main():
 
     for name, gds in args.block:
         add_block(layout, name, gds, kit_cells)
+    place_blocks(layout, top, args.def_file, args.lef, {name for name, _ in args.block})
 
     # copy the top's pin shapes onto the drawn metal, which the rule deck reads
     copied = 0
