@@ -93,19 +93,49 @@ Physical views
 
    * - View
      - Made by
-   * - GDS, LEF abstract, netlist, SPEF
-     - the layout flow of each level (``make tile``, ``make top``)
+   * - GDS, LEF abstract, netlist, SPEF for each corner, SDC for each mode
+     - the layout flow of each level (``make tile-handoff``,
+       ``make top-handoff``), collected in ``views/`` of the level
    * - Liberty for the slow, typical and fast corners
      - one timing session a corner, from the constraints without driving
        cells
-   * - SDC by mode (``func``, ``bist``, ``shift``)
+   * - SDC by mode (``func``, ``bist``, ``shift``) for sign-off
      - ``constraints/``
 
 The tile is an L. Its abstract keeps the notch (the south-east quadrant of its
 bounding box) free of obstructions, because the top places the hub of each
-column in the two notches that face the spine. The block's supply pins are
-its M9 straps, fed from bumps on a 50 um pitch that alternate VDD and VSS.
-Signals use M1 to M7 and M8 and M9 carry power only.
+column in the two notches that face the spine. The tile's supply pins are its
+M6 straps, which cross the whole L, SRAMs included, and the top joins them
+from M7. The block's supply pins are its M9 straps, fed from bumps on a 50 um
+pitch that alternate VDD and VSS. Signals use M1 to M7 and M8 and M9 carry
+power only.
+
+RTL freeze
+----------
+
+The RTL is frozen at commit ``974d9c1``. The back-end runs of both levels
+called for no RTL change after it. From the freeze on, an RTL change needs a
+reason from a report, a review row or a failing test, and ``make ci`` measures
+line and branch coverage at both levels.
+
+The outline at freeze, as measured on the layouts built from it:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Outline
+     - Size
+     - Measured
+   * - Tile bounding box
+     - 194.4 x 194.4 um
+     - floorplan check of the placed tile
+   * - Tile L (bounding box less the 97.2 x 97.2 um notch)
+     - 28,343 um\ :sup:`2`
+     - utilization 62.7% at placement (quadrants 64.2, 61.3 and 62.6%),
+       64.8% after routing
+   * - Top die
+     - 610.8 x 408.2 um
+     - channels 9.9 um, spine 11.6 um
 
 Scan
 ----
@@ -114,3 +144,24 @@ Scan shift runs at 100 MHz with ``scan_en`` high. Chains 0 to 14 are on
 ``clk`` and chain 15 on ``ring_clk``. Chain ``k`` runs from ``scan_in[k]``
 through the top's own segment and tiles 0 to 5 to ``scan_out[k]``. Hold
 ``scan_en`` low in functional use and in BIST.
+
+The chains are stitched by location in the layout. The scan flip-flops have
+only an inverted output, so every flip-flop inverts the shifted bit and a
+chain of odd length delivers the complement of what went in. The layout flow
+writes each chain's order to ``scan_order.txt`` in the level's ``views/``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Chains
+     - Clock
+     - Flip-flops in one tile
+     - Flip-flops from ``scan_in`` to ``scan_out``
+   * - 0 to 14
+     - ``clk``
+     - 856 or 857
+     - 5,934 to 5,941
+   * - 15
+     - ``ring_clk``
+     - 215
+     - 1,384

@@ -99,6 +99,76 @@ the cause, the fix and the figures before and after.
      - n/a
      - 28 of 30, 17 of 20 caught
      - ``mutants.rst``
+   * - mutants of the tile draw, directed tests
+     - tile
+     - bench
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 27 of 30, 19 of 20 caught
+     - ``mutants.rst``
+   * - tile grid over the SRAMs, first version
+     - tile
+     - sign-off, partial
+     - +22.4
+     - 0
+     - +7.1 (FF)
+     - 0
+     - 0
+     - IR 0.41% (fails 0.4%)
+     - ``tile_signoff.rst``
+   * - tile at freeze, sign-off run
+     - tile
+     - sign-off, ``SIGNOFF PASS``
+     - +25.8
+     - 0
+     - +7.1 (FF)
+     - 0
+     - 0
+     - 72,652 cells, L 64.8%, IR 0.22%
+     - ``tile_signoff.rst``, ``signoff/rex_tile.txt``
+   * - top back end on the first stitched tile
+     - top
+     - views, partial sign-off
+     - +51.9
+     - 0
+     - +7.3 (FF)
+     - 0
+     - 0
+     - 36,669 own cells, IR 5.03% with the tiles
+     - ``top_route.rst``
+   * - top, first whole sign-off
+     - top
+     - sign-off, stopped in DRC
+     - +110.7 (flow)
+     - 0
+     - +4.8 (FF)
+     - 0
+     - not run
+     - lvs, crossings, equiv and rtl fail
+     - ``top_signoff.rst``
+   * - top grid trial, M8 at 6.4 um
+     - top
+     - power and IR
+     - +47.8 (flow)
+     - 0
+     - +6.8 (FF)
+     - 0
+     - not run
+     - IR 2.36%
+     - ``top_signoff.rst``
+   * - top at freeze, sign-off run
+     - top
+     - sign-off, stopped before ir ended
+     - +79.3 (flow)
+     - 0
+     - +8.2 (FF)
+     - 0
+     - 10,775 (M4.W.3)
+     - IR 1.98% VDD, 2.01% VSS
+     - ``top_signoff.rst``, ``signoff/rex_top.txt``
 
 The tile-routed row is the tile back end's run of the commit that added the
 clock tree and routing stages. Hold before a clock tree is only indicative.

@@ -295,21 +295,43 @@ electrical, sdc, constrained and exceptions. Their setup slack was 22.4
 Run times
 ---------
 
-Each stage of the final layout ran once beside other engineers' jobs and
-sign-off runs on the same cores: synthesis 17 s, floorplan 1 s, power grid
+Each stage of the final layout ran once beside other jobs and sign-off
+runs on the same cores: synthesis 17 s, floorplan 1 s, power grid
 1 s, placement with stitching 97 s, clock tree 281 s, routing 211 s, finish
 88 s, abstract 3 s, and each timing view 8 to 11 s. On a quieter machine the
 first layout took 45, 138, 148 and 94 s for the same four long stages.
 
+Whole sign-off
+--------------
+
+The sign-off run rebuilt the tile with ``make tile-all`` in an empty build
+folder from commit ``229d507``. Its DEF was the same, byte for byte, as the
+final layout's above. ``signoff run`` then passed every check with
+``SIGNOFF PASS`` in 44 minutes on eight cores. ``runs/signoff/rex_tile.txt``
+has the excerpt.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Value
+   * - Setup at SS (``func``)
+     - +25.8 ps
+   * - Hold at FF
+     - +7.1 ps
+   * - Static IR drop
+     - 0.222% VDD, 0.216% VSS (limit 0.4%)
+   * - Power under the virus
+     - 52.95 mW at TT
+   * - Mutants
+     - 27 of 30, 19 of 20
+   * - Coverage
+     - 98.8% of lines, 97.8% of branches
+   * - Router and deck violations
+     - 0 and 0
+
 Open points
 -----------
 
-- The sign-off of the final layout runs in ``h_tile/b2/signoff_partial``
-  without the function checks. Size, structure, crossings, placement,
-  grid, lvs and equiv have passed there. Its ``ir`` result replaces the
-  estimate above.
-- The bench, coverage, mutants, gate simulation and rtl checks were not run
-  on either layout, and no whole sign-off was run, because other sign-off
-  runs shared the machine.
 - The SRAM clock buffers stand 3 um beyond their macros. Moving each onto an
   M5 pair would take the worst drop away from them.

@@ -319,13 +319,34 @@ final build ``b5`` (``signoff_b5_ir``).
        notch cells, fillers and taps
    * - power, ir
      - ``b3``
-     - could not run: the tile's ``report`` must name a whole sign-off run
-       of the tile, and the stitched tile has none yet
+     - could not run: the tile's ``report`` named a folder, not its
+       ``report.json``
    * - routing
      - ``b3``
      - stopped by hand once 744 end-of-line markers at the pins were seen
        in the 21 um tiling (see above)
-ROUTING_B5
+   * - routing
+     - ``b5``
+     - passed, 6 of 6 items, with 466,800 um of signal wire
+   * - power
+     - ``b5``
+     - passed, 4 of 4 items. The top's own cells draw 10.4 mW in the
+       virus window (clock 2.5 mW), and the tiles' views carry none.
+   * - ir
+     - ``b5``
+     - passed on the top's own power: 1.25% (8.7 mV), worst at a clock
+       buffer in the spine of column 1 (390.8, 203.9)
+   * - ir, with the tiles
+     - ``b5``
+     - fails: with each tile at the 53.4 mW of the tile back end's run
+       (``power.macro_mw``, 331 mW in all) VDD falls to 0.6648 V, 5.03%
+       (35.2 mV), at the point where the solver feeds ``u_tile3``
+       (281.4, 101.5), on M1. Read from ``ir/VDD.voltage.csv`` of
+       ``signoff_b5_ir2`` before the run ended, so VSS is not known.
+
+The tile's ``report`` must be the path of a ``report.json``, and the power
+check takes a tile's power from it only as ``power.macro_mw``. Both are set
+in the configuration now.
 
 Open points
 -----------
@@ -336,4 +357,18 @@ Open points
 - The chains are not flushed in simulation.
 - Each legalization sees the tiles as west halves with a blockage over the
   other arm. OpenROAD's ``check_placement`` still counts the notch cells as
-  overlaps, which the pending list covers.
+  overlaps, which the pending list covers for ``placement``. The ``macros``
+  check fails on the same overlaps and has no pending row yet.
+- Hold repair adds about 5,600 buffers, half of them padding for ends that
+  meet hold narrowly.
+- Slack, clocks and electrical were judged on build ``b3``, not on the final
+  build ``b5``, whose flow figures are lower in setup (+51.9 against +86.5)
+  and in the worst clock slew at SS (77.2 against 55.2).
+- The IR drop with the tiles' power is 5.03% against 2.0%. The worst node
+  is the single point on M1 at which the solver feeds a whole tile's
+  current, so the figure may say more about that model than about the
+  grid. The tiles' M6 supply pins are joined from the M7 straps (5,689 vias
+  in the power grid stage), and that path has not been examined on its own.
+- The tiles' power in the IR check is the earlier tile's, and the stitched
+  tile has no whole sign-off run yet. DRC, LVS and the whole sign-off have
+  not been run on the top.
