@@ -115,134 +115,166 @@ output_ns = [0.0, 4.0]
 [power]
 macro_mw.rex_tile = 53.0
 sources.VDD = [
-    ["M9", 23.224, 29.12], ["M9", 28.024, 29.12], ["M9", 32.824, 29.12],
-    ["M9", 37.624, 29.12], ["M9", 23.224, 79.12], ["M9", 28.024, 79.12],
-    ["M9", 32.824, 79.12], ["M9", 37.624, 79.12], ["M9", 23.224, 129.12],
-    ["M9", 28.024, 129.12], ["M9", 32.824, 129.12], ["M9", 37.624, 129.12],
-    ["M9", 23.224, 179.12], ["M9", 28.024, 179.12], ["M9", 32.824, 179.12],
-    ["M9", 37.624, 179.12], ["M9", 23.224, 229.12], ["M9", 28.024, 229.12],
-    ["M9", 32.824, 229.12], ["M9", 37.624, 229.12], ["M9", 23.224, 279.12],
-    ["M9", 28.024, 279.12], ["M9", 32.824, 279.12], ["M9", 37.624, 279.12],
-    ["M9", 23.224, 329.12], ["M9", 28.024, 329.12], ["M9", 32.824, 329.12],
-    ["M9", 37.624, 329.12], ["M9", 23.224, 379.12], ["M9", 28.024, 379.12],
-    ["M9", 32.824, 379.12], ["M9", 37.624, 379.12], ["M9", 123.224, 29.12],
-    ["M9", 128.024, 29.12], ["M9", 132.824, 29.12], ["M9", 137.624, 29.12],
-    ["M9", 123.224, 79.12], ["M9", 128.024, 79.12], ["M9", 132.824, 79.12],
-    ["M9", 137.624, 79.12], ["M9", 123.224, 129.12], ["M9", 128.024, 129.12],
-    ["M9", 132.824, 129.12], ["M9", 137.624, 129.12], ["M9", 123.224, 179.12],
-    ["M9", 128.024, 179.12], ["M9", 132.824, 179.12], ["M9", 137.624, 179.12],
-    ["M9", 123.224, 229.12], ["M9", 128.024, 229.12], ["M9", 132.824, 229.12],
-    ["M9", 137.624, 229.12], ["M9", 123.224, 279.12], ["M9", 128.024, 279.12],
-    ["M9", 132.824, 279.12], ["M9", 137.624, 279.12], ["M9", 123.224, 329.12],
-    ["M9", 128.024, 329.12], ["M9", 132.824, 329.12], ["M9", 137.624, 329.12],
-    ["M9", 123.224, 379.12], ["M9", 128.024, 379.12], ["M9", 132.824, 379.12],
-    ["M9", 137.624, 379.12], ["M9", 223.224, 29.12], ["M9", 228.024, 29.12],
-    ["M9", 232.824, 29.12], ["M9", 237.624, 29.12], ["M9", 223.224, 79.12],
-    ["M9", 228.024, 79.12], ["M9", 232.824, 79.12], ["M9", 237.624, 79.12],
-    ["M9", 223.224, 129.12], ["M9", 228.024, 129.12], ["M9", 232.824, 129.12],
-    ["M9", 237.624, 129.12], ["M9", 223.224, 179.12], ["M9", 228.024, 179.12],
-    ["M9", 232.824, 179.12], ["M9", 237.624, 179.12], ["M9", 223.224, 229.12],
-    ["M9", 228.024, 229.12], ["M9", 232.824, 229.12], ["M9", 237.624, 229.12],
-    ["M9", 223.224, 279.12], ["M9", 228.024, 279.12], ["M9", 232.824, 279.12],
-    ["M9", 237.624, 279.12], ["M9", 223.224, 329.12], ["M9", 228.024, 329.12],
-    ["M9", 232.824, 329.12], ["M9", 237.624, 329.12], ["M9", 223.224, 379.12],
-    ["M9", 228.024, 379.12], ["M9", 232.824, 379.12], ["M9", 237.624, 379.12],
-    ["M9", 323.224, 29.12], ["M9", 328.024, 29.12], ["M9", 332.824, 29.12],
-    ["M9", 337.624, 29.12], ["M9", 323.224, 79.12], ["M9", 328.024, 79.12],
-    ["M9", 332.824, 79.12], ["M9", 337.624, 79.12], ["M9", 323.224, 129.12],
-    ["M9", 328.024, 129.12], ["M9", 332.824, 129.12], ["M9", 337.624, 129.12],
-    ["M9", 323.224, 179.12], ["M9", 328.024, 179.12], ["M9", 332.824, 179.12],
-    ["M9", 337.624, 179.12], ["M9", 323.224, 229.12], ["M9", 328.024, 229.12],
-    ["M9", 332.824, 229.12], ["M9", 337.624, 229.12], ["M9", 323.224, 279.12],
-    ["M9", 328.024, 279.12], ["M9", 332.824, 279.12], ["M9", 337.624, 279.12],
-    ["M9", 323.224, 329.12], ["M9", 328.024, 329.12], ["M9", 332.824, 329.12],
-    ["M9", 337.624, 329.12], ["M9", 323.224, 379.12], ["M9", 328.024, 379.12],
-    ["M9", 332.824, 379.12], ["M9", 337.624, 379.12], ["M9", 423.224, 29.12],
-    ["M9", 428.024, 29.12], ["M9", 432.824, 29.12], ["M9", 437.624, 29.12],
-    ["M9", 423.224, 79.12], ["M9", 428.024, 79.12], ["M9", 432.824, 79.12],
-    ["M9", 437.624, 79.12], ["M9", 423.224, 129.12], ["M9", 428.024, 129.12],
-    ["M9", 432.824, 129.12], ["M9", 437.624, 129.12], ["M9", 423.224, 179.12],
-    ["M9", 428.024, 179.12], ["M9", 432.824, 179.12], ["M9", 437.624, 179.12],
-    ["M9", 423.224, 229.12], ["M9", 428.024, 229.12], ["M9", 432.824, 229.12],
-    ["M9", 437.624, 229.12], ["M9", 423.224, 279.12], ["M9", 428.024, 279.12],
-    ["M9", 432.824, 279.12], ["M9", 437.624, 279.12], ["M9", 423.224, 329.12],
-    ["M9", 428.024, 329.12], ["M9", 432.824, 329.12], ["M9", 437.624, 329.12],
-    ["M9", 423.224, 379.12], ["M9", 428.024, 379.12], ["M9", 432.824, 379.12],
-    ["M9", 437.624, 379.12], ["M9", 523.224, 29.12], ["M9", 528.024, 29.12],
-    ["M9", 532.824, 29.12], ["M9", 537.624, 29.12], ["M9", 523.224, 79.12],
-    ["M9", 528.024, 79.12], ["M9", 532.824, 79.12], ["M9", 537.624, 79.12],
-    ["M9", 523.224, 129.12], ["M9", 528.024, 129.12], ["M9", 532.824, 129.12],
-    ["M9", 537.624, 129.12], ["M9", 523.224, 179.12], ["M9", 528.024, 179.12],
-    ["M9", 532.824, 179.12], ["M9", 537.624, 179.12], ["M9", 523.224, 229.12],
-    ["M9", 528.024, 229.12], ["M9", 532.824, 229.12], ["M9", 537.624, 229.12],
-    ["M9", 523.224, 279.12], ["M9", 528.024, 279.12], ["M9", 532.824, 279.12],
-    ["M9", 537.624, 279.12], ["M9", 523.224, 329.12], ["M9", 528.024, 329.12],
-    ["M9", 532.824, 329.12], ["M9", 537.624, 329.12], ["M9", 523.224, 379.12],
-    ["M9", 528.024, 379.12], ["M9", 532.824, 379.12], ["M9", 537.624, 379.12]
+    ["M9", 24.024, 29.12], ["M9", 27.224, 29.12], ["M9", 30.424, 29.12],
+    ["M9", 33.624, 29.12], ["M9", 36.824, 29.12], ["M9", 24.024, 79.12],
+    ["M9", 27.224, 79.12], ["M9", 30.424, 79.12], ["M9", 33.624, 79.12],
+    ["M9", 36.824, 79.12], ["M9", 24.024, 129.12], ["M9", 27.224, 129.12],
+    ["M9", 30.424, 129.12], ["M9", 33.624, 129.12], ["M9", 36.824, 129.12],
+    ["M9", 24.024, 179.12], ["M9", 27.224, 179.12], ["M9", 30.424, 179.12],
+    ["M9", 33.624, 179.12], ["M9", 36.824, 179.12], ["M9", 24.024, 229.12],
+    ["M9", 27.224, 229.12], ["M9", 30.424, 229.12], ["M9", 33.624, 229.12],
+    ["M9", 36.824, 229.12], ["M9", 24.024, 279.12], ["M9", 27.224, 279.12],
+    ["M9", 30.424, 279.12], ["M9", 33.624, 279.12], ["M9", 36.824, 279.12],
+    ["M9", 24.024, 329.12], ["M9", 27.224, 329.12], ["M9", 30.424, 329.12],
+    ["M9", 33.624, 329.12], ["M9", 36.824, 329.12], ["M9", 24.024, 379.12],
+    ["M9", 27.224, 379.12], ["M9", 30.424, 379.12], ["M9", 33.624, 379.12],
+    ["M9", 36.824, 379.12], ["M9", 124.024, 29.12], ["M9", 127.224, 29.12],
+    ["M9", 130.424, 29.12], ["M9", 133.624, 29.12], ["M9", 136.824, 29.12],
+    ["M9", 124.024, 79.12], ["M9", 127.224, 79.12], ["M9", 130.424, 79.12],
+    ["M9", 133.624, 79.12], ["M9", 136.824, 79.12], ["M9", 124.024, 129.12],
+    ["M9", 127.224, 129.12], ["M9", 130.424, 129.12], ["M9", 133.624, 129.12],
+    ["M9", 136.824, 129.12], ["M9", 124.024, 179.12], ["M9", 127.224, 179.12],
+    ["M9", 130.424, 179.12], ["M9", 133.624, 179.12], ["M9", 136.824, 179.12],
+    ["M9", 124.024, 229.12], ["M9", 127.224, 229.12], ["M9", 130.424, 229.12],
+    ["M9", 133.624, 229.12], ["M9", 136.824, 229.12], ["M9", 124.024, 279.12],
+    ["M9", 127.224, 279.12], ["M9", 130.424, 279.12], ["M9", 133.624, 279.12],
+    ["M9", 136.824, 279.12], ["M9", 124.024, 329.12], ["M9", 127.224, 329.12],
+    ["M9", 130.424, 329.12], ["M9", 133.624, 329.12], ["M9", 136.824, 329.12],
+    ["M9", 124.024, 379.12], ["M9", 127.224, 379.12], ["M9", 130.424, 379.12],
+    ["M9", 133.624, 379.12], ["M9", 136.824, 379.12], ["M9", 224.024, 29.12],
+    ["M9", 227.224, 29.12], ["M9", 230.424, 29.12], ["M9", 233.624, 29.12],
+    ["M9", 236.824, 29.12], ["M9", 224.024, 79.12], ["M9", 227.224, 79.12],
+    ["M9", 230.424, 79.12], ["M9", 233.624, 79.12], ["M9", 236.824, 79.12],
+    ["M9", 224.024, 129.12], ["M9", 227.224, 129.12], ["M9", 230.424, 129.12],
+    ["M9", 233.624, 129.12], ["M9", 236.824, 129.12], ["M9", 224.024, 179.12],
+    ["M9", 227.224, 179.12], ["M9", 230.424, 179.12], ["M9", 233.624, 179.12],
+    ["M9", 236.824, 179.12], ["M9", 224.024, 229.12], ["M9", 227.224, 229.12],
+    ["M9", 230.424, 229.12], ["M9", 233.624, 229.12], ["M9", 236.824, 229.12],
+    ["M9", 224.024, 279.12], ["M9", 227.224, 279.12], ["M9", 230.424, 279.12],
+    ["M9", 233.624, 279.12], ["M9", 236.824, 279.12], ["M9", 224.024, 329.12],
+    ["M9", 227.224, 329.12], ["M9", 230.424, 329.12], ["M9", 233.624, 329.12],
+    ["M9", 236.824, 329.12], ["M9", 224.024, 379.12], ["M9", 227.224, 379.12],
+    ["M9", 230.424, 379.12], ["M9", 233.624, 379.12], ["M9", 236.824, 379.12],
+    ["M9", 324.024, 29.12], ["M9", 327.224, 29.12], ["M9", 330.424, 29.12],
+    ["M9", 333.624, 29.12], ["M9", 336.824, 29.12], ["M9", 324.024, 79.12],
+    ["M9", 327.224, 79.12], ["M9", 330.424, 79.12], ["M9", 333.624, 79.12],
+    ["M9", 336.824, 79.12], ["M9", 324.024, 129.12], ["M9", 327.224, 129.12],
+    ["M9", 330.424, 129.12], ["M9", 333.624, 129.12], ["M9", 336.824, 129.12],
+    ["M9", 324.024, 179.12], ["M9", 327.224, 179.12], ["M9", 330.424, 179.12],
+    ["M9", 333.624, 179.12], ["M9", 336.824, 179.12], ["M9", 324.024, 229.12],
+    ["M9", 327.224, 229.12], ["M9", 330.424, 229.12], ["M9", 333.624, 229.12],
+    ["M9", 336.824, 229.12], ["M9", 324.024, 279.12], ["M9", 327.224, 279.12],
+    ["M9", 330.424, 279.12], ["M9", 333.624, 279.12], ["M9", 336.824, 279.12],
+    ["M9", 324.024, 329.12], ["M9", 327.224, 329.12], ["M9", 330.424, 329.12],
+    ["M9", 333.624, 329.12], ["M9", 336.824, 329.12], ["M9", 324.024, 379.12],
+    ["M9", 327.224, 379.12], ["M9", 330.424, 379.12], ["M9", 333.624, 379.12],
+    ["M9", 336.824, 379.12], ["M9", 424.024, 29.12], ["M9", 427.224, 29.12],
+    ["M9", 430.424, 29.12], ["M9", 433.624, 29.12], ["M9", 436.824, 29.12],
+    ["M9", 424.024, 79.12], ["M9", 427.224, 79.12], ["M9", 430.424, 79.12],
+    ["M9", 433.624, 79.12], ["M9", 436.824, 79.12], ["M9", 424.024, 129.12],
+    ["M9", 427.224, 129.12], ["M9", 430.424, 129.12], ["M9", 433.624, 129.12],
+    ["M9", 436.824, 129.12], ["M9", 424.024, 179.12], ["M9", 427.224, 179.12],
+    ["M9", 430.424, 179.12], ["M9", 433.624, 179.12], ["M9", 436.824, 179.12],
+    ["M9", 424.024, 229.12], ["M9", 427.224, 229.12], ["M9", 430.424, 229.12],
+    ["M9", 433.624, 229.12], ["M9", 436.824, 229.12], ["M9", 424.024, 279.12],
+    ["M9", 427.224, 279.12], ["M9", 430.424, 279.12], ["M9", 433.624, 279.12],
+    ["M9", 436.824, 279.12], ["M9", 424.024, 329.12], ["M9", 427.224, 329.12],
+    ["M9", 430.424, 329.12], ["M9", 433.624, 329.12], ["M9", 436.824, 329.12],
+    ["M9", 424.024, 379.12], ["M9", 427.224, 379.12], ["M9", 430.424, 379.12],
+    ["M9", 433.624, 379.12], ["M9", 436.824, 379.12], ["M9", 524.024, 29.12],
+    ["M9", 527.224, 29.12], ["M9", 530.424, 29.12], ["M9", 533.624, 29.12],
+    ["M9", 536.824, 29.12], ["M9", 524.024, 79.12], ["M9", 527.224, 79.12],
+    ["M9", 530.424, 79.12], ["M9", 533.624, 79.12], ["M9", 536.824, 79.12],
+    ["M9", 524.024, 129.12], ["M9", 527.224, 129.12], ["M9", 530.424, 129.12],
+    ["M9", 533.624, 129.12], ["M9", 536.824, 129.12], ["M9", 524.024, 179.12],
+    ["M9", 527.224, 179.12], ["M9", 530.424, 179.12], ["M9", 533.624, 179.12],
+    ["M9", 536.824, 179.12], ["M9", 524.024, 229.12], ["M9", 527.224, 229.12],
+    ["M9", 530.424, 229.12], ["M9", 533.624, 229.12], ["M9", 536.824, 229.12],
+    ["M9", 524.024, 279.12], ["M9", 527.224, 279.12], ["M9", 530.424, 279.12],
+    ["M9", 533.624, 279.12], ["M9", 536.824, 279.12], ["M9", 524.024, 329.12],
+    ["M9", 527.224, 329.12], ["M9", 530.424, 329.12], ["M9", 533.624, 329.12],
+    ["M9", 536.824, 329.12], ["M9", 524.024, 379.12], ["M9", 527.224, 379.12],
+    ["M9", 530.424, 379.12], ["M9", 533.624, 379.12], ["M9", 536.824, 379.12]
 ]
 sources.VSS = [
-    ["M9", 73.224, 29.12], ["M9", 78.024, 29.12], ["M9", 82.824, 29.12],
-    ["M9", 87.624, 29.12], ["M9", 73.224, 79.12], ["M9", 78.024, 79.12],
-    ["M9", 82.824, 79.12], ["M9", 87.624, 79.12], ["M9", 73.224, 129.12],
-    ["M9", 78.024, 129.12], ["M9", 82.824, 129.12], ["M9", 87.624, 129.12],
-    ["M9", 73.224, 179.12], ["M9", 78.024, 179.12], ["M9", 82.824, 179.12],
-    ["M9", 87.624, 179.12], ["M9", 73.224, 229.12], ["M9", 78.024, 229.12],
-    ["M9", 82.824, 229.12], ["M9", 87.624, 229.12], ["M9", 73.224, 279.12],
-    ["M9", 78.024, 279.12], ["M9", 82.824, 279.12], ["M9", 87.624, 279.12],
-    ["M9", 73.224, 329.12], ["M9", 78.024, 329.12], ["M9", 82.824, 329.12],
-    ["M9", 87.624, 329.12], ["M9", 73.224, 379.12], ["M9", 78.024, 379.12],
-    ["M9", 82.824, 379.12], ["M9", 87.624, 379.12], ["M9", 173.224, 29.12],
-    ["M9", 178.024, 29.12], ["M9", 182.824, 29.12], ["M9", 187.624, 29.12],
-    ["M9", 173.224, 79.12], ["M9", 178.024, 79.12], ["M9", 182.824, 79.12],
-    ["M9", 187.624, 79.12], ["M9", 173.224, 129.12], ["M9", 178.024, 129.12],
-    ["M9", 182.824, 129.12], ["M9", 187.624, 129.12], ["M9", 173.224, 179.12],
-    ["M9", 178.024, 179.12], ["M9", 182.824, 179.12], ["M9", 187.624, 179.12],
-    ["M9", 173.224, 229.12], ["M9", 178.024, 229.12], ["M9", 182.824, 229.12],
-    ["M9", 187.624, 229.12], ["M9", 173.224, 279.12], ["M9", 178.024, 279.12],
-    ["M9", 182.824, 279.12], ["M9", 187.624, 279.12], ["M9", 173.224, 329.12],
-    ["M9", 178.024, 329.12], ["M9", 182.824, 329.12], ["M9", 187.624, 329.12],
-    ["M9", 173.224, 379.12], ["M9", 178.024, 379.12], ["M9", 182.824, 379.12],
-    ["M9", 187.624, 379.12], ["M9", 273.224, 29.12], ["M9", 278.024, 29.12],
-    ["M9", 282.824, 29.12], ["M9", 287.624, 29.12], ["M9", 273.224, 79.12],
-    ["M9", 278.024, 79.12], ["M9", 282.824, 79.12], ["M9", 287.624, 79.12],
-    ["M9", 273.224, 129.12], ["M9", 278.024, 129.12], ["M9", 282.824, 129.12],
-    ["M9", 287.624, 129.12], ["M9", 273.224, 179.12], ["M9", 278.024, 179.12],
-    ["M9", 282.824, 179.12], ["M9", 287.624, 179.12], ["M9", 273.224, 229.12],
-    ["M9", 278.024, 229.12], ["M9", 282.824, 229.12], ["M9", 287.624, 229.12],
-    ["M9", 273.224, 279.12], ["M9", 278.024, 279.12], ["M9", 282.824, 279.12],
-    ["M9", 287.624, 279.12], ["M9", 273.224, 329.12], ["M9", 278.024, 329.12],
-    ["M9", 282.824, 329.12], ["M9", 287.624, 329.12], ["M9", 273.224, 379.12],
-    ["M9", 278.024, 379.12], ["M9", 282.824, 379.12], ["M9", 287.624, 379.12],
-    ["M9", 373.224, 29.12], ["M9", 378.024, 29.12], ["M9", 382.824, 29.12],
-    ["M9", 387.624, 29.12], ["M9", 373.224, 79.12], ["M9", 378.024, 79.12],
-    ["M9", 382.824, 79.12], ["M9", 387.624, 79.12], ["M9", 373.224, 129.12],
-    ["M9", 378.024, 129.12], ["M9", 382.824, 129.12], ["M9", 387.624, 129.12],
-    ["M9", 373.224, 179.12], ["M9", 378.024, 179.12], ["M9", 382.824, 179.12],
-    ["M9", 387.624, 179.12], ["M9", 373.224, 229.12], ["M9", 378.024, 229.12],
-    ["M9", 382.824, 229.12], ["M9", 387.624, 229.12], ["M9", 373.224, 279.12],
-    ["M9", 378.024, 279.12], ["M9", 382.824, 279.12], ["M9", 387.624, 279.12],
-    ["M9", 373.224, 329.12], ["M9", 378.024, 329.12], ["M9", 382.824, 329.12],
-    ["M9", 387.624, 329.12], ["M9", 373.224, 379.12], ["M9", 378.024, 379.12],
-    ["M9", 382.824, 379.12], ["M9", 387.624, 379.12], ["M9", 473.224, 29.12],
-    ["M9", 478.024, 29.12], ["M9", 482.824, 29.12], ["M9", 487.624, 29.12],
-    ["M9", 473.224, 79.12], ["M9", 478.024, 79.12], ["M9", 482.824, 79.12],
-    ["M9", 487.624, 79.12], ["M9", 473.224, 129.12], ["M9", 478.024, 129.12],
-    ["M9", 482.824, 129.12], ["M9", 487.624, 129.12], ["M9", 473.224, 179.12],
-    ["M9", 478.024, 179.12], ["M9", 482.824, 179.12], ["M9", 487.624, 179.12],
-    ["M9", 473.224, 229.12], ["M9", 478.024, 229.12], ["M9", 482.824, 229.12],
-    ["M9", 487.624, 229.12], ["M9", 473.224, 279.12], ["M9", 478.024, 279.12],
-    ["M9", 482.824, 279.12], ["M9", 487.624, 279.12], ["M9", 473.224, 329.12],
-    ["M9", 478.024, 329.12], ["M9", 482.824, 329.12], ["M9", 487.624, 329.12],
-    ["M9", 473.224, 379.12], ["M9", 478.024, 379.12], ["M9", 482.824, 379.12],
-    ["M9", 487.624, 379.12], ["M9", 573.224, 29.12], ["M9", 578.024, 29.12],
-    ["M9", 582.824, 29.12], ["M9", 587.624, 29.12], ["M9", 573.224, 79.12],
-    ["M9", 578.024, 79.12], ["M9", 582.824, 79.12], ["M9", 587.624, 79.12],
-    ["M9", 573.224, 129.12], ["M9", 578.024, 129.12], ["M9", 582.824, 129.12],
-    ["M9", 587.624, 129.12], ["M9", 573.224, 179.12], ["M9", 578.024, 179.12],
-    ["M9", 582.824, 179.12], ["M9", 587.624, 179.12], ["M9", 573.224, 229.12],
-    ["M9", 578.024, 229.12], ["M9", 582.824, 229.12], ["M9", 587.624, 229.12],
-    ["M9", 573.224, 279.12], ["M9", 578.024, 279.12], ["M9", 582.824, 279.12],
-    ["M9", 587.624, 279.12], ["M9", 573.224, 329.12], ["M9", 578.024, 329.12],
-    ["M9", 582.824, 329.12], ["M9", 587.624, 329.12], ["M9", 573.224, 379.12],
-    ["M9", 578.024, 379.12], ["M9", 582.824, 379.12], ["M9", 587.624, 379.12]
+    ["M9", 74.024, 29.12], ["M9", 77.224, 29.12], ["M9", 80.424, 29.12],
+    ["M9", 83.624, 29.12], ["M9", 86.824, 29.12], ["M9", 74.024, 79.12],
+    ["M9", 77.224, 79.12], ["M9", 80.424, 79.12], ["M9", 83.624, 79.12],
+    ["M9", 86.824, 79.12], ["M9", 74.024, 129.12], ["M9", 77.224, 129.12],
+    ["M9", 80.424, 129.12], ["M9", 83.624, 129.12], ["M9", 86.824, 129.12],
+    ["M9", 74.024, 179.12], ["M9", 77.224, 179.12], ["M9", 80.424, 179.12],
+    ["M9", 83.624, 179.12], ["M9", 86.824, 179.12], ["M9", 74.024, 229.12],
+    ["M9", 77.224, 229.12], ["M9", 80.424, 229.12], ["M9", 83.624, 229.12],
+    ["M9", 86.824, 229.12], ["M9", 74.024, 279.12], ["M9", 77.224, 279.12],
+    ["M9", 80.424, 279.12], ["M9", 83.624, 279.12], ["M9", 86.824, 279.12],
+    ["M9", 74.024, 329.12], ["M9", 77.224, 329.12], ["M9", 80.424, 329.12],
+    ["M9", 83.624, 329.12], ["M9", 86.824, 329.12], ["M9", 74.024, 379.12],
+    ["M9", 77.224, 379.12], ["M9", 80.424, 379.12], ["M9", 83.624, 379.12],
+    ["M9", 86.824, 379.12], ["M9", 174.024, 29.12], ["M9", 177.224, 29.12],
+    ["M9", 180.424, 29.12], ["M9", 183.624, 29.12], ["M9", 186.824, 29.12],
+    ["M9", 174.024, 79.12], ["M9", 177.224, 79.12], ["M9", 180.424, 79.12],
+    ["M9", 183.624, 79.12], ["M9", 186.824, 79.12], ["M9", 174.024, 129.12],
+    ["M9", 177.224, 129.12], ["M9", 180.424, 129.12], ["M9", 183.624, 129.12],
+    ["M9", 186.824, 129.12], ["M9", 174.024, 179.12], ["M9", 177.224, 179.12],
+    ["M9", 180.424, 179.12], ["M9", 183.624, 179.12], ["M9", 186.824, 179.12],
+    ["M9", 174.024, 229.12], ["M9", 177.224, 229.12], ["M9", 180.424, 229.12],
+    ["M9", 183.624, 229.12], ["M9", 186.824, 229.12], ["M9", 174.024, 279.12],
+    ["M9", 177.224, 279.12], ["M9", 180.424, 279.12], ["M9", 183.624, 279.12],
+    ["M9", 186.824, 279.12], ["M9", 174.024, 329.12], ["M9", 177.224, 329.12],
+    ["M9", 180.424, 329.12], ["M9", 183.624, 329.12], ["M9", 186.824, 329.12],
+    ["M9", 174.024, 379.12], ["M9", 177.224, 379.12], ["M9", 180.424, 379.12],
+    ["M9", 183.624, 379.12], ["M9", 186.824, 379.12], ["M9", 274.024, 29.12],
+    ["M9", 277.224, 29.12], ["M9", 280.424, 29.12], ["M9", 283.624, 29.12],
+    ["M9", 286.824, 29.12], ["M9", 274.024, 79.12], ["M9", 277.224, 79.12],
+    ["M9", 280.424, 79.12], ["M9", 283.624, 79.12], ["M9", 286.824, 79.12],
+    ["M9", 274.024, 129.12], ["M9", 277.224, 129.12], ["M9", 280.424, 129.12],
+    ["M9", 283.624, 129.12], ["M9", 286.824, 129.12], ["M9", 274.024, 179.12],
+    ["M9", 277.224, 179.12], ["M9", 280.424, 179.12], ["M9", 283.624, 179.12],
+    ["M9", 286.824, 179.12], ["M9", 274.024, 229.12], ["M9", 277.224, 229.12],
+    ["M9", 280.424, 229.12], ["M9", 283.624, 229.12], ["M9", 286.824, 229.12],
+    ["M9", 274.024, 279.12], ["M9", 277.224, 279.12], ["M9", 280.424, 279.12],
+    ["M9", 283.624, 279.12], ["M9", 286.824, 279.12], ["M9", 274.024, 329.12],
+    ["M9", 277.224, 329.12], ["M9", 280.424, 329.12], ["M9", 283.624, 329.12],
+    ["M9", 286.824, 329.12], ["M9", 274.024, 379.12], ["M9", 277.224, 379.12],
+    ["M9", 280.424, 379.12], ["M9", 283.624, 379.12], ["M9", 286.824, 379.12],
+    ["M9", 374.024, 29.12], ["M9", 377.224, 29.12], ["M9", 380.424, 29.12],
+    ["M9", 383.624, 29.12], ["M9", 386.824, 29.12], ["M9", 374.024, 79.12],
+    ["M9", 377.224, 79.12], ["M9", 380.424, 79.12], ["M9", 383.624, 79.12],
+    ["M9", 386.824, 79.12], ["M9", 374.024, 129.12], ["M9", 377.224, 129.12],
+    ["M9", 380.424, 129.12], ["M9", 383.624, 129.12], ["M9", 386.824, 129.12],
+    ["M9", 374.024, 179.12], ["M9", 377.224, 179.12], ["M9", 380.424, 179.12],
+    ["M9", 383.624, 179.12], ["M9", 386.824, 179.12], ["M9", 374.024, 229.12],
+    ["M9", 377.224, 229.12], ["M9", 380.424, 229.12], ["M9", 383.624, 229.12],
+    ["M9", 386.824, 229.12], ["M9", 374.024, 279.12], ["M9", 377.224, 279.12],
+    ["M9", 380.424, 279.12], ["M9", 383.624, 279.12], ["M9", 386.824, 279.12],
+    ["M9", 374.024, 329.12], ["M9", 377.224, 329.12], ["M9", 380.424, 329.12],
+    ["M9", 383.624, 329.12], ["M9", 386.824, 329.12], ["M9", 374.024, 379.12],
+    ["M9", 377.224, 379.12], ["M9", 380.424, 379.12], ["M9", 383.624, 379.12],
+    ["M9", 386.824, 379.12], ["M9", 474.024, 29.12], ["M9", 477.224, 29.12],
+    ["M9", 480.424, 29.12], ["M9", 483.624, 29.12], ["M9", 486.824, 29.12],
+    ["M9", 474.024, 79.12], ["M9", 477.224, 79.12], ["M9", 480.424, 79.12],
+    ["M9", 483.624, 79.12], ["M9", 486.824, 79.12], ["M9", 474.024, 129.12],
+    ["M9", 477.224, 129.12], ["M9", 480.424, 129.12], ["M9", 483.624, 129.12],
+    ["M9", 486.824, 129.12], ["M9", 474.024, 179.12], ["M9", 477.224, 179.12],
+    ["M9", 480.424, 179.12], ["M9", 483.624, 179.12], ["M9", 486.824, 179.12],
+    ["M9", 474.024, 229.12], ["M9", 477.224, 229.12], ["M9", 480.424, 229.12],
+    ["M9", 483.624, 229.12], ["M9", 486.824, 229.12], ["M9", 474.024, 279.12],
+    ["M9", 477.224, 279.12], ["M9", 480.424, 279.12], ["M9", 483.624, 279.12],
+    ["M9", 486.824, 279.12], ["M9", 474.024, 329.12], ["M9", 477.224, 329.12],
+    ["M9", 480.424, 329.12], ["M9", 483.624, 329.12], ["M9", 486.824, 329.12],
+    ["M9", 474.024, 379.12], ["M9", 477.224, 379.12], ["M9", 480.424, 379.12],
+    ["M9", 483.624, 379.12], ["M9", 486.824, 379.12], ["M9", 574.024, 29.12],
+    ["M9", 577.224, 29.12], ["M9", 580.424, 29.12], ["M9", 583.624, 29.12],
+    ["M9", 586.824, 29.12], ["M9", 574.024, 79.12], ["M9", 577.224, 79.12],
+    ["M9", 580.424, 79.12], ["M9", 583.624, 79.12], ["M9", 586.824, 79.12],
+    ["M9", 574.024, 129.12], ["M9", 577.224, 129.12], ["M9", 580.424, 129.12],
+    ["M9", 583.624, 129.12], ["M9", 586.824, 129.12], ["M9", 574.024, 179.12],
+    ["M9", 577.224, 179.12], ["M9", 580.424, 179.12], ["M9", 583.624, 179.12],
+    ["M9", 586.824, 179.12], ["M9", 574.024, 229.12], ["M9", 577.224, 229.12],
+    ["M9", 580.424, 229.12], ["M9", 583.624, 229.12], ["M9", 586.824, 229.12],
+    ["M9", 574.024, 279.12], ["M9", 577.224, 279.12], ["M9", 580.424, 279.12],
+    ["M9", 583.624, 279.12], ["M9", 586.824, 279.12], ["M9", 574.024, 329.12],
+    ["M9", 577.224, 329.12], ["M9", 580.424, 329.12], ["M9", 583.624, 329.12],
+    ["M9", 586.824, 329.12], ["M9", 574.024, 379.12], ["M9", 577.224, 379.12],
+    ["M9", 580.424, 379.12], ["M9", 583.624, 379.12], ["M9", 586.824, 379.12]
 ]

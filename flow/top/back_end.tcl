@@ -35,6 +35,8 @@ foreach {mode sdc} $::env(SDC_MODES) {
     }
 }
 
+source flow/top/ports.tcl
+
 # read the constraints again once the tree stands
 # The port budgets then refer to the register nearest the mean clock arrival, which needs the tree.
 proc reread_constraints {} {

@@ -7,6 +7,7 @@ tiles_as_west_halves
 
 # buffer the ports and repair the scan enable tree and the scan wires
 buffer_ports -inputs -outputs
+buffer_bare_ports
 repair_scan_enable
 detailed_placement
 

@@ -23,6 +23,13 @@ if {$violations} {
     error "finish: $violations router violations in the finished top"
 }
 
+# every port but the clocks meets one buffer
+set bare [bare_ports]
+puts "finish: [llength $bare] ports meet anything but one buffer"
+if {[llength $bare]} {
+    error "finish: ports with no buffer of their own: [lrange $bare 0 9]"
+}
+
 # save the finished top and its netlist
 save_stage
 

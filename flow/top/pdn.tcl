@@ -30,11 +30,14 @@ add_pdn_stripe -grid top -layer M8 -width [dict get $m8_strap width] -spacing [d
     -pitch [dict get $m8_strap pitch] -offset [dict get $m8_strap offset]
 
 # M9 under the bumps: a group of straps on each bump column, of that column's net
-# Each call lays a VDD strap centred at the offset and a VSS strap one bump pitch further, every two
-# pitches.
+# Each call lays a VDD strap centred at the offset from the bump's centre, and a VSS strap
+# one bump pitch further, every two pitches.
 set m9_width [dict get $m9_strap width]
+proc m9_shift {k} {
+    expr {[dict get $::m9_strap offset] + $k * [dict get $::m9_strap pitch]}
+}
 for {set k 0} {$k < $m9_per_bump} {incr k} {
-    set shift [expr {[dict get $m9_strap offset] + $k * ([dict get $m9_strap spacing] + 2 * $m9_width)}]
+    set shift [m9_shift $k]
     add_pdn_stripe -grid top -layer M9 -width $m9_width -spacing [expr {$bump_pitch - $m9_width}] \
         -pitch [expr {2 * $bump_pitch}] -offset [expr {$bump_x0 - $core_x + $shift}] -starts_with POWER
 }
@@ -64,8 +67,7 @@ for {set i 0} {$i < $columns} {incr i} {
     for {set j 0} {$j < $rows} {incr j} {
         set y [expr {$bump_y0 + $j * $bump_pitch}]
         for {set k 0} {$k < $m9_per_bump} {incr k} {
-            set shift [expr {[dict get $m9_strap offset] + $k * ([dict get $m9_strap spacing] + 2 * $m9_width)}]
-            puts $points [format "%s M9 %.3f %.3f" $net [expr {$x + $shift}] $y]
+            puts $points [format "%s M9 %.3f %.3f" $net [expr {$x + [m9_shift $k]}] $y]
         }
     }
 }
