@@ -163,7 +163,7 @@ TILE_TYPICAL_LIB := $(TILE_VIEWS)/rex_tile_typical.lib
 TOP_RCX_RULES := $(PLATFORM_DIR)/rcx_patterns.rules
 TOP_CELL_GDS := $(foreach vt,L SL R,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
 TOP_MODES := func shift bist
-TOP_BACK_END_SETUP := $(TOP_SETUP) flow/top/back_end.tcl
+TOP_BACK_END_SETUP := $(TOP_SETUP) flow/top/back_end.tcl flow/top/ports.tcl
 # laypnr's repair also buffers nets into and over hardened blocks against noise from their
 # neighbours, which no limit asks for. At the top it added 9,024 buffers on global routes.
 TOP_LAYOUT_SETTINGS := set_signoff_parts -noise_cures 0
