@@ -46,7 +46,7 @@ foreach {mode sdc} $::env(SDC_MODES) {
 report_scan_enable
 
 # stream the layout with the cells' own layouts
-# The fakeram and fakeregfile macros have no layout: they stay black boxes with their LEF supply pins drawn.
+# The fakeram and fakeregfile macros have no layout: they stay black boxes with their LEF pins drawn.
 puts [exec $::env(PYTHON_EXE) flow/tile/merge_gds.py --def $base.def --tech $::env(KLAYOUT_TECH) \
     --lef $::env(TECH_LEF) {*}$::env(CELL_LEFS) {*}$::env(MACRO_LEFS) --gds {*}$::env(CELL_GDS) \
-    --allow-empty {^fake} --supply-pins --top $::env(DESIGN) --out $base.gds]
+    --allow-empty {^fake} --lef-pins --top $::env(DESIGN) --out $base.gds]

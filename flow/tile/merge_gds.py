@@ -7,12 +7,12 @@ import klayout.db as db
 
 
 # The memories' LEFs end their supply pins 24 nm from the signal pins on the same edge, closer than
-# M4's spacing, so the pins are drawn this much short of each end; the grid's vias stand well inside.
+# M4's spacing, so supply pins are drawn this much short of each end; the grid's vias stand well inside.
 PIN_END_TRIM = 0.1
 
 
-def lef_supply_pins(paths, names):
-    """The supply pins' rectangles of the named LEF macros: {macro: [(layer, x0, y0, x1, y1)]}."""
+def lef_pins(paths, names):
+    """The pins' rectangles of the named LEF macros: {macro: [(supply, layer, x0, y0, x1, y1)]}."""
     pins = {}
     for path in paths:
         macro = pin = use = layer = None
@@ -30,12 +30,12 @@ def lef_supply_pins(paths, names):
                 use = words[1]
             elif words[0] == "LAYER" and pin:
                 layer = words[1]
-            elif words[0] == "RECT" and pin and use in ("POWER", "GROUND"):
+            elif words[0] == "RECT" and pin:
                 try:
                     box = tuple(float(word) for word in words[1:5])
                 except ValueError:
                     sys.exit(f"merge: cannot read line {number} of {path}: {line.strip()}")
-                pins.setdefault(macro, []).append((layer, *box))
+                pins.setdefault(macro, []).append((use in ("POWER", "GROUND"), layer, *box))
             elif words[0] == "END" and len(words) > 1 and words[1] == pin:
                 pin = None
             elif words[0] == "END" and len(words) > 1 and words[1] == macro:
@@ -56,8 +56,8 @@ def main():
     parser.add_argument("--lef", nargs="+", required=True)
     parser.add_argument("--gds", nargs="+", required=True, help="layouts of the cells")
     parser.add_argument("--allow-empty", default="^$", help="cells that may have no layout")
-    parser.add_argument("--supply-pins", action="store_true",
-                        help="draw the LEF's supply pins into the cells that have no layout")
+    parser.add_argument("--lef-pins", action="store_true",
+                        help="draw the LEF's pins into the cells that have no layout")
     parser.add_argument("--top", required=True)
     parser.add_argument("--out", required=True)
     args = parser.parse_args()
@@ -107,26 +107,29 @@ def main():
         sys.exit(f"merge: {len(empty)} cells have no layout: {' '.join(empty[:10])}")
     boxes = sorted({cell.name for cell in used if cell.is_empty()})
 
-    # A memory that has no layout gets its supply pins from its LEF, so that the grid's via pads that
-    # land on them are checked against the pins they stand on, as they will be against its layout.
-    if args.supply_pins and boxes:
+    # A memory that has no layout gets its pins from its LEF, so that the grid's via pads and the
+    # wires that land on them are checked against the pins they stand on, as they will be against its
+    # layout, and traced to them.
+    if args.lef_pins and boxes:
         numbers = layer_numbers(args.tech)
-        pins = lef_supply_pins(args.lef, set(boxes))
+        pins = lef_pins(args.lef, set(boxes))
         for name in boxes:
             if name not in pins:
-                sys.exit(f"merge: the LEF gives {name} no supply pin")
+                sys.exit(f"merge: the LEF gives {name} no pin")
             cell = layout.cell(name)
             cell.ghost_cell = False
-            for layer, *box in pins[name]:
+            for supply, layer, *box in pins[name]:
                 if layer not in numbers:
                     sys.exit(f"merge: the layer map has no drawn layer for {layer} of {name}")
                 x0, y0, x1, y1 = box
-                if x1 - x0 >= y1 - y0:
+                if not supply:
+                    pass
+                elif x1 - x0 >= y1 - y0:
                     x0, x1 = x0 + PIN_END_TRIM, x1 - PIN_END_TRIM
                 else:
                     y0, y1 = y0 + PIN_END_TRIM, y1 - PIN_END_TRIM
                 cell.shapes(layout.layer(numbers[layer], 0)).insert(db.DBox(x0, y0, x1, y1))
-            print(f"merge: {name} drawn with its {len(pins[name])} supply pin shapes from its LEF")
+            print(f"merge: {name} drawn with its {len(pins[name])} pin shapes from its LEF")
     print(f"merge: {len(used)} cells, left as black boxes: {' '.join(boxes) or 'none'}")
 
     # write the top and what it uses
