@@ -110,6 +110,13 @@ from M7. The block's supply pins are its M9 straps, fed from bumps on a 50 um
 pitch that alternate VDD and VSS. Signals use M1 to M7 and M8 and M9 carry
 power only.
 
+The memories (``fakeram_256x128``, ``fakeram_256x64`` and
+``fakeregfile_128x64``) have no layout here. In the tile's GDS each memory
+cell holds only its LEF pins on M4, the supply pins drawn 0.1 um short of
+each end, so that the wires and via pads landing on them are checked and
+traced; replace these cells with the memories' own layouts, under the same
+names, when the chip is assembled.
+
 RTL freeze
 ----------
 

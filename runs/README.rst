@@ -169,6 +169,26 @@ the cause, the fix and the figures before and after.
      - 10,775 (M4.W.3)
      - IR 1.98% VDD, 2.01% VSS
      - ``top_signoff.rst``, ``signoff/rex_top.txt``
+   * - top with wider M8 and M9 and kept port buffers (``2d1ac10``)
+     - top
+     - routed, GDS; sign-off checks in part
+     - +66.0 (flow)
+     - 0
+     - +7.4 (FF)
+     - 0
+     - not run (DRC ran out of memory)
+     - IR not measured (power item lacked the tile's report)
+     - ``top_closure.rst``
+   * - tile with the memories' LEF pins drawn (``2d1ac10`` and the next commit)
+     - tile
+     - sign-off, whole run, stopped at landing
+     - ``slack`` passes, 54 of 54
+     - 0
+     - passes
+     - 0
+     - not reported by landing
+     - ``lvs`` passes, 7 of 7
+     - ``top_closure.rst``, ``signoff/rex_tile.txt``
 
 The tile-routed row is the tile back end's run of the commit that added the
 clock tree and routing stages. Hold before a clock tree is only indicative.
