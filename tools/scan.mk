@@ -54,5 +54,28 @@ reset-x-selftest:
 scan-sim: scan-shift-tile scan-shift-top reset-x
 scan-sim-selftest: scan-shift-tile-selftest scan-shift-top-selftest reset-x-selftest
 
+# top bench runs on both final netlists, and the BIST run with a stuck class SRAM bit, which must fail
+GATE_WORK ?= $(BUILD)/gate_bench
+GATE_BENCH := tools/gate_bench.sh --work $(GATE_WORK) --cpus $(SCAN_CPUS) --timeout $(SCAN_TIMEOUT) \
+	--top-netlist $(TOP_FINAL) --tile-netlist $(TILE_FINAL)
+
+gate-bench-bist:
+	$(GATE_BENCH) --test bist
+
+gate-bench-workload:
+	$(GATE_BENCH) --test workload
+
+gate-bench-selftest:
+	$(GATE_BENCH) --test bist --selftest
+
+# every run of the bench, one after the other
+gate-bench:
+	@failed=0; \
+	for test in $$(sed -n 's/^+test=//p' tb/bench_runs.txt); do \
+		$(GATE_BENCH) --test $$test || failed=$$((failed + 1)); \
+	done; \
+	echo "gate bench: $$failed runs failed"; \
+	[ $$failed = 0 ]
+
 .PHONY: scan-shift-tile scan-shift-top scan-shift-tile-selftest scan-shift-top-selftest reset-x-rtl reset-x-tile \
-	reset-x-top reset-x reset-x-selftest scan-sim scan-sim-selftest
+	reset-x-top reset-x reset-x-selftest scan-sim scan-sim-selftest gate-bench-bist gate-bench-workload gate-bench-selftest gate-bench
