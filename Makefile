@@ -61,7 +61,7 @@ signoff:
 	$(MAKE) tile-all top-all
 	$(SIGNOFF_RUN) signoff/rex_tile.toml $(RECORD) --out $(SIGNOFF_OUT)/rex_tile
 	$(SIGNOFF_RUN) $(TOP_SIGNOFF_VIEWS) signoff/rex_top.toml $(RECORD) --out $(SIGNOFF_OUT)/rex_top
-	$(MAKE) own-checks scan-sim
+	$(MAKE) own-checks scan-sim gate-bench
 
 # the top's feed points in its sign-off configuration, from the power grid stage
 bump-sources: $(TOP)/pdn/rex_top.odb
@@ -84,7 +84,7 @@ route-pictures: $(TILE)/route/rex_tile.odb $(TOP)/route/rex_top.odb
 # simulations run on the cores of the tile flow, since the machine may have no others.
 CI_STEPS := model-test bench-signoff-tile bench-signoff-top tile route-check-tile route-check-selftest \
 	tile-check-selftest tile-handoff tile-early top bump-sources-check top-handoff route-check-top top-early equivalence \
-	own-check-utilization own-check-channels own-check-slvt scan-shift-tile scan-shift-top
+	own-check-utilization own-check-channels own-check-slvt scan-shift-tile scan-shift-top gate-bench gate-bench-selftest
 CI_PINS := SCAN_CPUS=$(CPUS) CHECK_CPUS=$(CPUS)
 
 ci:
