@@ -70,12 +70,16 @@ if {$top_mode eq "shift"} {
     set record_budget 455
     set ring_budget 1600
 }
+# The layout flow sets input_hold_margin (ps) while it repairs hold. It times this level with the
+# tiles' views, where the mean arrival of clk comes out about 15 ps later at FF than in flat timing
+# of the whole block, whose mean counts every register inside the tiles too.
+set input_hold_delay [expr {[info exists ::input_hold_margin] ? -$::input_hold_margin : 0}]
 foreach {clock budget inputs outputs} [list \
         $core_clock $stream_budget [concat $stream_inputs $core_scan_in] $stream_outputs \
         $core_clock $record_budget $record_inputs [concat $record_outputs $core_scan_out] \
         $ring_clock $ring_budget [concat $ring_inputs $ring_scan_in] [concat $ring_outputs $ring_scan_out]] {
     set_input_delay {*}$clock -max $budget $inputs
-    set_input_delay {*}$clock -min 0 $inputs
+    set_input_delay {*}$clock -min $input_hold_delay $inputs
     set_output_delay {*}$clock -max $budget $outputs
     set_output_delay {*}$clock -min 0 $outputs
 }

@@ -46,6 +46,13 @@ proc reread_constraints {} {
     }
 }
 
+# repair the inputs' hold against a mean arrival of clk as early as flat timing finds it
+# Flat timing of the whole block put it 14.4 ps earlier at FF than the tiles' views do here.
+proc hold_margin_on_inputs {{margin 20}} {
+    set ::input_hold_margin $margin
+    reread_constraints
+}
+
 # print the worst setup and hold slack of each scene, in ps
 proc report_scenes {{title ""}} {
     foreach scene [sta::scenes] {

@@ -23,7 +23,9 @@ report_scenes "global "
 tiles_as_west_halves
 repair_design
 repair_timing -setup -setup_margin 5
+hold_margin_on_inputs
 repair_timing -hold -hold_margin 5 -max_buffer_percent 10
+hold_margin_on_inputs 0
 detailed_placement
 check_placement -verbose
 tiles_whole
@@ -49,9 +51,11 @@ detailed_route -output_drc [file join $stage_dir route_drc.rpt] -bottom_routing_
 # The repair legalizes its cells itself, so the tiles are shown as their west halves while it runs.
 # Shown whole, they pushed the hubs' cells out of the notches, up to 140 um away.
 tiles_as_west_halves
+hold_margin_on_inputs
 repair_routed_timing -setup_margin 3 -hold_margin 3 \
     -extract_args [list -ext_model_file $::env(RCX_RULES)] \
     -route_args [list -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer]
+hold_margin_on_inputs 0
 tiles_whole
 
 # check the routes, then save them ahead of extraction, which drops the router's patches
