@@ -115,166 +115,134 @@ output_ns = [0.0, 4.0]
 [power]
 macro_mw.rex_tile = 53.0
 sources.VDD = [
-    ["M9", 24.024, 29.12], ["M9", 27.224, 29.12], ["M9", 30.424, 29.12],
-    ["M9", 33.624, 29.12], ["M9", 36.824, 29.12], ["M9", 24.024, 79.12],
-    ["M9", 27.224, 79.12], ["M9", 30.424, 79.12], ["M9", 33.624, 79.12],
-    ["M9", 36.824, 79.12], ["M9", 24.024, 129.12], ["M9", 27.224, 129.12],
-    ["M9", 30.424, 129.12], ["M9", 33.624, 129.12], ["M9", 36.824, 129.12],
-    ["M9", 24.024, 179.12], ["M9", 27.224, 179.12], ["M9", 30.424, 179.12],
-    ["M9", 33.624, 179.12], ["M9", 36.824, 179.12], ["M9", 24.024, 229.12],
-    ["M9", 27.224, 229.12], ["M9", 30.424, 229.12], ["M9", 33.624, 229.12],
-    ["M9", 36.824, 229.12], ["M9", 24.024, 279.12], ["M9", 27.224, 279.12],
-    ["M9", 30.424, 279.12], ["M9", 33.624, 279.12], ["M9", 36.824, 279.12],
-    ["M9", 24.024, 329.12], ["M9", 27.224, 329.12], ["M9", 30.424, 329.12],
-    ["M9", 33.624, 329.12], ["M9", 36.824, 329.12], ["M9", 24.024, 379.12],
-    ["M9", 27.224, 379.12], ["M9", 30.424, 379.12], ["M9", 33.624, 379.12],
-    ["M9", 36.824, 379.12], ["M9", 124.024, 29.12], ["M9", 127.224, 29.12],
-    ["M9", 130.424, 29.12], ["M9", 133.624, 29.12], ["M9", 136.824, 29.12],
-    ["M9", 124.024, 79.12], ["M9", 127.224, 79.12], ["M9", 130.424, 79.12],
-    ["M9", 133.624, 79.12], ["M9", 136.824, 79.12], ["M9", 124.024, 129.12],
-    ["M9", 127.224, 129.12], ["M9", 130.424, 129.12], ["M9", 133.624, 129.12],
-    ["M9", 136.824, 129.12], ["M9", 124.024, 179.12], ["M9", 127.224, 179.12],
-    ["M9", 130.424, 179.12], ["M9", 133.624, 179.12], ["M9", 136.824, 179.12],
-    ["M9", 124.024, 229.12], ["M9", 127.224, 229.12], ["M9", 130.424, 229.12],
-    ["M9", 133.624, 229.12], ["M9", 136.824, 229.12], ["M9", 124.024, 279.12],
-    ["M9", 127.224, 279.12], ["M9", 130.424, 279.12], ["M9", 133.624, 279.12],
-    ["M9", 136.824, 279.12], ["M9", 124.024, 329.12], ["M9", 127.224, 329.12],
-    ["M9", 130.424, 329.12], ["M9", 133.624, 329.12], ["M9", 136.824, 329.12],
-    ["M9", 124.024, 379.12], ["M9", 127.224, 379.12], ["M9", 130.424, 379.12],
-    ["M9", 133.624, 379.12], ["M9", 136.824, 379.12], ["M9", 224.024, 29.12],
-    ["M9", 227.224, 29.12], ["M9", 230.424, 29.12], ["M9", 233.624, 29.12],
-    ["M9", 236.824, 29.12], ["M9", 224.024, 79.12], ["M9", 227.224, 79.12],
-    ["M9", 230.424, 79.12], ["M9", 233.624, 79.12], ["M9", 236.824, 79.12],
-    ["M9", 224.024, 129.12], ["M9", 227.224, 129.12], ["M9", 230.424, 129.12],
-    ["M9", 233.624, 129.12], ["M9", 236.824, 129.12], ["M9", 224.024, 179.12],
-    ["M9", 227.224, 179.12], ["M9", 230.424, 179.12], ["M9", 233.624, 179.12],
-    ["M9", 236.824, 179.12], ["M9", 224.024, 229.12], ["M9", 227.224, 229.12],
-    ["M9", 230.424, 229.12], ["M9", 233.624, 229.12], ["M9", 236.824, 229.12],
-    ["M9", 224.024, 279.12], ["M9", 227.224, 279.12], ["M9", 230.424, 279.12],
-    ["M9", 233.624, 279.12], ["M9", 236.824, 279.12], ["M9", 224.024, 329.12],
-    ["M9", 227.224, 329.12], ["M9", 230.424, 329.12], ["M9", 233.624, 329.12],
-    ["M9", 236.824, 329.12], ["M9", 224.024, 379.12], ["M9", 227.224, 379.12],
-    ["M9", 230.424, 379.12], ["M9", 233.624, 379.12], ["M9", 236.824, 379.12],
-    ["M9", 324.024, 29.12], ["M9", 327.224, 29.12], ["M9", 330.424, 29.12],
-    ["M9", 333.624, 29.12], ["M9", 336.824, 29.12], ["M9", 324.024, 79.12],
-    ["M9", 327.224, 79.12], ["M9", 330.424, 79.12], ["M9", 333.624, 79.12],
-    ["M9", 336.824, 79.12], ["M9", 324.024, 129.12], ["M9", 327.224, 129.12],
-    ["M9", 330.424, 129.12], ["M9", 333.624, 129.12], ["M9", 336.824, 129.12],
-    ["M9", 324.024, 179.12], ["M9", 327.224, 179.12], ["M9", 330.424, 179.12],
-    ["M9", 333.624, 179.12], ["M9", 336.824, 179.12], ["M9", 324.024, 229.12],
-    ["M9", 327.224, 229.12], ["M9", 330.424, 229.12], ["M9", 333.624, 229.12],
-    ["M9", 336.824, 229.12], ["M9", 324.024, 279.12], ["M9", 327.224, 279.12],
-    ["M9", 330.424, 279.12], ["M9", 333.624, 279.12], ["M9", 336.824, 279.12],
-    ["M9", 324.024, 329.12], ["M9", 327.224, 329.12], ["M9", 330.424, 329.12],
-    ["M9", 333.624, 329.12], ["M9", 336.824, 329.12], ["M9", 324.024, 379.12],
-    ["M9", 327.224, 379.12], ["M9", 330.424, 379.12], ["M9", 333.624, 379.12],
-    ["M9", 336.824, 379.12], ["M9", 424.024, 29.12], ["M9", 427.224, 29.12],
-    ["M9", 430.424, 29.12], ["M9", 433.624, 29.12], ["M9", 436.824, 29.12],
-    ["M9", 424.024, 79.12], ["M9", 427.224, 79.12], ["M9", 430.424, 79.12],
-    ["M9", 433.624, 79.12], ["M9", 436.824, 79.12], ["M9", 424.024, 129.12],
-    ["M9", 427.224, 129.12], ["M9", 430.424, 129.12], ["M9", 433.624, 129.12],
-    ["M9", 436.824, 129.12], ["M9", 424.024, 179.12], ["M9", 427.224, 179.12],
-    ["M9", 430.424, 179.12], ["M9", 433.624, 179.12], ["M9", 436.824, 179.12],
-    ["M9", 424.024, 229.12], ["M9", 427.224, 229.12], ["M9", 430.424, 229.12],
-    ["M9", 433.624, 229.12], ["M9", 436.824, 229.12], ["M9", 424.024, 279.12],
-    ["M9", 427.224, 279.12], ["M9", 430.424, 279.12], ["M9", 433.624, 279.12],
-    ["M9", 436.824, 279.12], ["M9", 424.024, 329.12], ["M9", 427.224, 329.12],
-    ["M9", 430.424, 329.12], ["M9", 433.624, 329.12], ["M9", 436.824, 329.12],
-    ["M9", 424.024, 379.12], ["M9", 427.224, 379.12], ["M9", 430.424, 379.12],
-    ["M9", 433.624, 379.12], ["M9", 436.824, 379.12], ["M9", 524.024, 29.12],
-    ["M9", 527.224, 29.12], ["M9", 530.424, 29.12], ["M9", 533.624, 29.12],
-    ["M9", 536.824, 29.12], ["M9", 524.024, 79.12], ["M9", 527.224, 79.12],
-    ["M9", 530.424, 79.12], ["M9", 533.624, 79.12], ["M9", 536.824, 79.12],
-    ["M9", 524.024, 129.12], ["M9", 527.224, 129.12], ["M9", 530.424, 129.12],
-    ["M9", 533.624, 129.12], ["M9", 536.824, 129.12], ["M9", 524.024, 179.12],
-    ["M9", 527.224, 179.12], ["M9", 530.424, 179.12], ["M9", 533.624, 179.12],
-    ["M9", 536.824, 179.12], ["M9", 524.024, 229.12], ["M9", 527.224, 229.12],
-    ["M9", 530.424, 229.12], ["M9", 533.624, 229.12], ["M9", 536.824, 229.12],
-    ["M9", 524.024, 279.12], ["M9", 527.224, 279.12], ["M9", 530.424, 279.12],
-    ["M9", 533.624, 279.12], ["M9", 536.824, 279.12], ["M9", 524.024, 329.12],
-    ["M9", 527.224, 329.12], ["M9", 530.424, 329.12], ["M9", 533.624, 329.12],
-    ["M9", 536.824, 329.12], ["M9", 524.024, 379.12], ["M9", 527.224, 379.12],
-    ["M9", 530.424, 379.12], ["M9", 533.624, 379.12], ["M9", 536.824, 379.12]
+    ["M9", 24.424, 29.12], ["M9", 28.424, 29.12], ["M9", 32.424, 29.12],
+    ["M9", 36.424, 29.12], ["M9", 24.424, 79.12], ["M9", 28.424, 79.12],
+    ["M9", 32.424, 79.12], ["M9", 36.424, 79.12], ["M9", 24.424, 129.12],
+    ["M9", 28.424, 129.12], ["M9", 32.424, 129.12], ["M9", 36.424, 129.12],
+    ["M9", 24.424, 179.12], ["M9", 28.424, 179.12], ["M9", 32.424, 179.12],
+    ["M9", 36.424, 179.12], ["M9", 24.424, 229.12], ["M9", 28.424, 229.12],
+    ["M9", 32.424, 229.12], ["M9", 36.424, 229.12], ["M9", 24.424, 279.12],
+    ["M9", 28.424, 279.12], ["M9", 32.424, 279.12], ["M9", 36.424, 279.12],
+    ["M9", 24.424, 329.12], ["M9", 28.424, 329.12], ["M9", 32.424, 329.12],
+    ["M9", 36.424, 329.12], ["M9", 24.424, 379.12], ["M9", 28.424, 379.12],
+    ["M9", 32.424, 379.12], ["M9", 36.424, 379.12], ["M9", 124.424, 29.12],
+    ["M9", 128.424, 29.12], ["M9", 132.424, 29.12], ["M9", 136.424, 29.12],
+    ["M9", 124.424, 79.12], ["M9", 128.424, 79.12], ["M9", 132.424, 79.12],
+    ["M9", 136.424, 79.12], ["M9", 124.424, 129.12], ["M9", 128.424, 129.12],
+    ["M9", 132.424, 129.12], ["M9", 136.424, 129.12], ["M9", 124.424, 179.12],
+    ["M9", 128.424, 179.12], ["M9", 132.424, 179.12], ["M9", 136.424, 179.12],
+    ["M9", 124.424, 229.12], ["M9", 128.424, 229.12], ["M9", 132.424, 229.12],
+    ["M9", 136.424, 229.12], ["M9", 124.424, 279.12], ["M9", 128.424, 279.12],
+    ["M9", 132.424, 279.12], ["M9", 136.424, 279.12], ["M9", 124.424, 329.12],
+    ["M9", 128.424, 329.12], ["M9", 132.424, 329.12], ["M9", 136.424, 329.12],
+    ["M9", 124.424, 379.12], ["M9", 128.424, 379.12], ["M9", 132.424, 379.12],
+    ["M9", 136.424, 379.12], ["M9", 224.424, 29.12], ["M9", 228.424, 29.12],
+    ["M9", 232.424, 29.12], ["M9", 236.424, 29.12], ["M9", 224.424, 79.12],
+    ["M9", 228.424, 79.12], ["M9", 232.424, 79.12], ["M9", 236.424, 79.12],
+    ["M9", 224.424, 129.12], ["M9", 228.424, 129.12], ["M9", 232.424, 129.12],
+    ["M9", 236.424, 129.12], ["M9", 224.424, 179.12], ["M9", 228.424, 179.12],
+    ["M9", 232.424, 179.12], ["M9", 236.424, 179.12], ["M9", 224.424, 229.12],
+    ["M9", 228.424, 229.12], ["M9", 232.424, 229.12], ["M9", 236.424, 229.12],
+    ["M9", 224.424, 279.12], ["M9", 228.424, 279.12], ["M9", 232.424, 279.12],
+    ["M9", 236.424, 279.12], ["M9", 224.424, 329.12], ["M9", 228.424, 329.12],
+    ["M9", 232.424, 329.12], ["M9", 236.424, 329.12], ["M9", 224.424, 379.12],
+    ["M9", 228.424, 379.12], ["M9", 232.424, 379.12], ["M9", 236.424, 379.12],
+    ["M9", 324.424, 29.12], ["M9", 328.424, 29.12], ["M9", 332.424, 29.12],
+    ["M9", 336.424, 29.12], ["M9", 324.424, 79.12], ["M9", 328.424, 79.12],
+    ["M9", 332.424, 79.12], ["M9", 336.424, 79.12], ["M9", 324.424, 129.12],
+    ["M9", 328.424, 129.12], ["M9", 332.424, 129.12], ["M9", 336.424, 129.12],
+    ["M9", 324.424, 179.12], ["M9", 328.424, 179.12], ["M9", 332.424, 179.12],
+    ["M9", 336.424, 179.12], ["M9", 324.424, 229.12], ["M9", 328.424, 229.12],
+    ["M9", 332.424, 229.12], ["M9", 336.424, 229.12], ["M9", 324.424, 279.12],
+    ["M9", 328.424, 279.12], ["M9", 332.424, 279.12], ["M9", 336.424, 279.12],
+    ["M9", 324.424, 329.12], ["M9", 328.424, 329.12], ["M9", 332.424, 329.12],
+    ["M9", 336.424, 329.12], ["M9", 324.424, 379.12], ["M9", 328.424, 379.12],
+    ["M9", 332.424, 379.12], ["M9", 336.424, 379.12], ["M9", 424.424, 29.12],
+    ["M9", 428.424, 29.12], ["M9", 432.424, 29.12], ["M9", 436.424, 29.12],
+    ["M9", 424.424, 79.12], ["M9", 428.424, 79.12], ["M9", 432.424, 79.12],
+    ["M9", 436.424, 79.12], ["M9", 424.424, 129.12], ["M9", 428.424, 129.12],
+    ["M9", 432.424, 129.12], ["M9", 436.424, 129.12], ["M9", 424.424, 179.12],
+    ["M9", 428.424, 179.12], ["M9", 432.424, 179.12], ["M9", 436.424, 179.12],
+    ["M9", 424.424, 229.12], ["M9", 428.424, 229.12], ["M9", 432.424, 229.12],
+    ["M9", 436.424, 229.12], ["M9", 424.424, 279.12], ["M9", 428.424, 279.12],
+    ["M9", 432.424, 279.12], ["M9", 436.424, 279.12], ["M9", 424.424, 329.12],
+    ["M9", 428.424, 329.12], ["M9", 432.424, 329.12], ["M9", 436.424, 329.12],
+    ["M9", 424.424, 379.12], ["M9", 428.424, 379.12], ["M9", 432.424, 379.12],
+    ["M9", 436.424, 379.12], ["M9", 524.424, 29.12], ["M9", 528.424, 29.12],
+    ["M9", 532.424, 29.12], ["M9", 536.424, 29.12], ["M9", 524.424, 79.12],
+    ["M9", 528.424, 79.12], ["M9", 532.424, 79.12], ["M9", 536.424, 79.12],
+    ["M9", 524.424, 129.12], ["M9", 528.424, 129.12], ["M9", 532.424, 129.12],
+    ["M9", 536.424, 129.12], ["M9", 524.424, 179.12], ["M9", 528.424, 179.12],
+    ["M9", 532.424, 179.12], ["M9", 536.424, 179.12], ["M9", 524.424, 229.12],
+    ["M9", 528.424, 229.12], ["M9", 532.424, 229.12], ["M9", 536.424, 229.12],
+    ["M9", 524.424, 279.12], ["M9", 528.424, 279.12], ["M9", 532.424, 279.12],
+    ["M9", 536.424, 279.12], ["M9", 524.424, 329.12], ["M9", 528.424, 329.12],
+    ["M9", 532.424, 329.12], ["M9", 536.424, 329.12], ["M9", 524.424, 379.12],
+    ["M9", 528.424, 379.12], ["M9", 532.424, 379.12], ["M9", 536.424, 379.12]
 ]
 sources.VSS = [
-    ["M9", 74.024, 29.12], ["M9", 77.224, 29.12], ["M9", 80.424, 29.12],
-    ["M9", 83.624, 29.12], ["M9", 86.824, 29.12], ["M9", 74.024, 79.12],
-    ["M9", 77.224, 79.12], ["M9", 80.424, 79.12], ["M9", 83.624, 79.12],
-    ["M9", 86.824, 79.12], ["M9", 74.024, 129.12], ["M9", 77.224, 129.12],
-    ["M9", 80.424, 129.12], ["M9", 83.624, 129.12], ["M9", 86.824, 129.12],
-    ["M9", 74.024, 179.12], ["M9", 77.224, 179.12], ["M9", 80.424, 179.12],
-    ["M9", 83.624, 179.12], ["M9", 86.824, 179.12], ["M9", 74.024, 229.12],
-    ["M9", 77.224, 229.12], ["M9", 80.424, 229.12], ["M9", 83.624, 229.12],
-    ["M9", 86.824, 229.12], ["M9", 74.024, 279.12], ["M9", 77.224, 279.12],
-    ["M9", 80.424, 279.12], ["M9", 83.624, 279.12], ["M9", 86.824, 279.12],
-    ["M9", 74.024, 329.12], ["M9", 77.224, 329.12], ["M9", 80.424, 329.12],
-    ["M9", 83.624, 329.12], ["M9", 86.824, 329.12], ["M9", 74.024, 379.12],
-    ["M9", 77.224, 379.12], ["M9", 80.424, 379.12], ["M9", 83.624, 379.12],
-    ["M9", 86.824, 379.12], ["M9", 174.024, 29.12], ["M9", 177.224, 29.12],
-    ["M9", 180.424, 29.12], ["M9", 183.624, 29.12], ["M9", 186.824, 29.12],
-    ["M9", 174.024, 79.12], ["M9", 177.224, 79.12], ["M9", 180.424, 79.12],
-    ["M9", 183.624, 79.12], ["M9", 186.824, 79.12], ["M9", 174.024, 129.12],
-    ["M9", 177.224, 129.12], ["M9", 180.424, 129.12], ["M9", 183.624, 129.12],
-    ["M9", 186.824, 129.12], ["M9", 174.024, 179.12], ["M9", 177.224, 179.12],
-    ["M9", 180.424, 179.12], ["M9", 183.624, 179.12], ["M9", 186.824, 179.12],
-    ["M9", 174.024, 229.12], ["M9", 177.224, 229.12], ["M9", 180.424, 229.12],
-    ["M9", 183.624, 229.12], ["M9", 186.824, 229.12], ["M9", 174.024, 279.12],
-    ["M9", 177.224, 279.12], ["M9", 180.424, 279.12], ["M9", 183.624, 279.12],
-    ["M9", 186.824, 279.12], ["M9", 174.024, 329.12], ["M9", 177.224, 329.12],
-    ["M9", 180.424, 329.12], ["M9", 183.624, 329.12], ["M9", 186.824, 329.12],
-    ["M9", 174.024, 379.12], ["M9", 177.224, 379.12], ["M9", 180.424, 379.12],
-    ["M9", 183.624, 379.12], ["M9", 186.824, 379.12], ["M9", 274.024, 29.12],
-    ["M9", 277.224, 29.12], ["M9", 280.424, 29.12], ["M9", 283.624, 29.12],
-    ["M9", 286.824, 29.12], ["M9", 274.024, 79.12], ["M9", 277.224, 79.12],
-    ["M9", 280.424, 79.12], ["M9", 283.624, 79.12], ["M9", 286.824, 79.12],
-    ["M9", 274.024, 129.12], ["M9", 277.224, 129.12], ["M9", 280.424, 129.12],
-    ["M9", 283.624, 129.12], ["M9", 286.824, 129.12], ["M9", 274.024, 179.12],
-    ["M9", 277.224, 179.12], ["M9", 280.424, 179.12], ["M9", 283.624, 179.12],
-    ["M9", 286.824, 179.12], ["M9", 274.024, 229.12], ["M9", 277.224, 229.12],
-    ["M9", 280.424, 229.12], ["M9", 283.624, 229.12], ["M9", 286.824, 229.12],
-    ["M9", 274.024, 279.12], ["M9", 277.224, 279.12], ["M9", 280.424, 279.12],
-    ["M9", 283.624, 279.12], ["M9", 286.824, 279.12], ["M9", 274.024, 329.12],
-    ["M9", 277.224, 329.12], ["M9", 280.424, 329.12], ["M9", 283.624, 329.12],
-    ["M9", 286.824, 329.12], ["M9", 274.024, 379.12], ["M9", 277.224, 379.12],
-    ["M9", 280.424, 379.12], ["M9", 283.624, 379.12], ["M9", 286.824, 379.12],
-    ["M9", 374.024, 29.12], ["M9", 377.224, 29.12], ["M9", 380.424, 29.12],
-    ["M9", 383.624, 29.12], ["M9", 386.824, 29.12], ["M9", 374.024, 79.12],
-    ["M9", 377.224, 79.12], ["M9", 380.424, 79.12], ["M9", 383.624, 79.12],
-    ["M9", 386.824, 79.12], ["M9", 374.024, 129.12], ["M9", 377.224, 129.12],
-    ["M9", 380.424, 129.12], ["M9", 383.624, 129.12], ["M9", 386.824, 129.12],
-    ["M9", 374.024, 179.12], ["M9", 377.224, 179.12], ["M9", 380.424, 179.12],
-    ["M9", 383.624, 179.12], ["M9", 386.824, 179.12], ["M9", 374.024, 229.12],
-    ["M9", 377.224, 229.12], ["M9", 380.424, 229.12], ["M9", 383.624, 229.12],
-    ["M9", 386.824, 229.12], ["M9", 374.024, 279.12], ["M9", 377.224, 279.12],
-    ["M9", 380.424, 279.12], ["M9", 383.624, 279.12], ["M9", 386.824, 279.12],
-    ["M9", 374.024, 329.12], ["M9", 377.224, 329.12], ["M9", 380.424, 329.12],
-    ["M9", 383.624, 329.12], ["M9", 386.824, 329.12], ["M9", 374.024, 379.12],
-    ["M9", 377.224, 379.12], ["M9", 380.424, 379.12], ["M9", 383.624, 379.12],
-    ["M9", 386.824, 379.12], ["M9", 474.024, 29.12], ["M9", 477.224, 29.12],
-    ["M9", 480.424, 29.12], ["M9", 483.624, 29.12], ["M9", 486.824, 29.12],
-    ["M9", 474.024, 79.12], ["M9", 477.224, 79.12], ["M9", 480.424, 79.12],
-    ["M9", 483.624, 79.12], ["M9", 486.824, 79.12], ["M9", 474.024, 129.12],
-    ["M9", 477.224, 129.12], ["M9", 480.424, 129.12], ["M9", 483.624, 129.12],
-    ["M9", 486.824, 129.12], ["M9", 474.024, 179.12], ["M9", 477.224, 179.12],
-    ["M9", 480.424, 179.12], ["M9", 483.624, 179.12], ["M9", 486.824, 179.12],
-    ["M9", 474.024, 229.12], ["M9", 477.224, 229.12], ["M9", 480.424, 229.12],
-    ["M9", 483.624, 229.12], ["M9", 486.824, 229.12], ["M9", 474.024, 279.12],
-    ["M9", 477.224, 279.12], ["M9", 480.424, 279.12], ["M9", 483.624, 279.12],
-    ["M9", 486.824, 279.12], ["M9", 474.024, 329.12], ["M9", 477.224, 329.12],
-    ["M9", 480.424, 329.12], ["M9", 483.624, 329.12], ["M9", 486.824, 329.12],
-    ["M9", 474.024, 379.12], ["M9", 477.224, 379.12], ["M9", 480.424, 379.12],
-    ["M9", 483.624, 379.12], ["M9", 486.824, 379.12], ["M9", 574.024, 29.12],
-    ["M9", 577.224, 29.12], ["M9", 580.424, 29.12], ["M9", 583.624, 29.12],
-    ["M9", 586.824, 29.12], ["M9", 574.024, 79.12], ["M9", 577.224, 79.12],
-    ["M9", 580.424, 79.12], ["M9", 583.624, 79.12], ["M9", 586.824, 79.12],
-    ["M9", 574.024, 129.12], ["M9", 577.224, 129.12], ["M9", 580.424, 129.12],
-    ["M9", 583.624, 129.12], ["M9", 586.824, 129.12], ["M9", 574.024, 179.12],
-    ["M9", 577.224, 179.12], ["M9", 580.424, 179.12], ["M9", 583.624, 179.12],
-    ["M9", 586.824, 179.12], ["M9", 574.024, 229.12], ["M9", 577.224, 229.12],
-    ["M9", 580.424, 229.12], ["M9", 583.624, 229.12], ["M9", 586.824, 229.12],
-    ["M9", 574.024, 279.12], ["M9", 577.224, 279.12], ["M9", 580.424, 279.12],
-    ["M9", 583.624, 279.12], ["M9", 586.824, 279.12], ["M9", 574.024, 329.12],
-    ["M9", 577.224, 329.12], ["M9", 580.424, 329.12], ["M9", 583.624, 329.12],
-    ["M9", 586.824, 329.12], ["M9", 574.024, 379.12], ["M9", 577.224, 379.12],
-    ["M9", 580.424, 379.12], ["M9", 583.624, 379.12], ["M9", 586.824, 379.12]
+    ["M9", 74.424, 29.12], ["M9", 78.424, 29.12], ["M9", 82.424, 29.12],
+    ["M9", 86.424, 29.12], ["M9", 74.424, 79.12], ["M9", 78.424, 79.12],
+    ["M9", 82.424, 79.12], ["M9", 86.424, 79.12], ["M9", 74.424, 129.12],
+    ["M9", 78.424, 129.12], ["M9", 82.424, 129.12], ["M9", 86.424, 129.12],
+    ["M9", 74.424, 179.12], ["M9", 78.424, 179.12], ["M9", 82.424, 179.12],
+    ["M9", 86.424, 179.12], ["M9", 74.424, 229.12], ["M9", 78.424, 229.12],
+    ["M9", 82.424, 229.12], ["M9", 86.424, 229.12], ["M9", 74.424, 279.12],
+    ["M9", 78.424, 279.12], ["M9", 82.424, 279.12], ["M9", 86.424, 279.12],
+    ["M9", 74.424, 329.12], ["M9", 78.424, 329.12], ["M9", 82.424, 329.12],
+    ["M9", 86.424, 329.12], ["M9", 74.424, 379.12], ["M9", 78.424, 379.12],
+    ["M9", 82.424, 379.12], ["M9", 86.424, 379.12], ["M9", 174.424, 29.12],
+    ["M9", 178.424, 29.12], ["M9", 182.424, 29.12], ["M9", 186.424, 29.12],
+    ["M9", 174.424, 79.12], ["M9", 178.424, 79.12], ["M9", 182.424, 79.12],
+    ["M9", 186.424, 79.12], ["M9", 174.424, 129.12], ["M9", 178.424, 129.12],
+    ["M9", 182.424, 129.12], ["M9", 186.424, 129.12], ["M9", 174.424, 179.12],
+    ["M9", 178.424, 179.12], ["M9", 182.424, 179.12], ["M9", 186.424, 179.12],
+    ["M9", 174.424, 229.12], ["M9", 178.424, 229.12], ["M9", 182.424, 229.12],
+    ["M9", 186.424, 229.12], ["M9", 174.424, 279.12], ["M9", 178.424, 279.12],
+    ["M9", 182.424, 279.12], ["M9", 186.424, 279.12], ["M9", 174.424, 329.12],
+    ["M9", 178.424, 329.12], ["M9", 182.424, 329.12], ["M9", 186.424, 329.12],
+    ["M9", 174.424, 379.12], ["M9", 178.424, 379.12], ["M9", 182.424, 379.12],
+    ["M9", 186.424, 379.12], ["M9", 274.424, 29.12], ["M9", 278.424, 29.12],
+    ["M9", 282.424, 29.12], ["M9", 286.424, 29.12], ["M9", 274.424, 79.12],
+    ["M9", 278.424, 79.12], ["M9", 282.424, 79.12], ["M9", 286.424, 79.12],
+    ["M9", 274.424, 129.12], ["M9", 278.424, 129.12], ["M9", 282.424, 129.12],
+    ["M9", 286.424, 129.12], ["M9", 274.424, 179.12], ["M9", 278.424, 179.12],
+    ["M9", 282.424, 179.12], ["M9", 286.424, 179.12], ["M9", 274.424, 229.12],
+    ["M9", 278.424, 229.12], ["M9", 282.424, 229.12], ["M9", 286.424, 229.12],
+    ["M9", 274.424, 279.12], ["M9", 278.424, 279.12], ["M9", 282.424, 279.12],
+    ["M9", 286.424, 279.12], ["M9", 274.424, 329.12], ["M9", 278.424, 329.12],
+    ["M9", 282.424, 329.12], ["M9", 286.424, 329.12], ["M9", 274.424, 379.12],
+    ["M9", 278.424, 379.12], ["M9", 282.424, 379.12], ["M9", 286.424, 379.12],
+    ["M9", 374.424, 29.12], ["M9", 378.424, 29.12], ["M9", 382.424, 29.12],
+    ["M9", 386.424, 29.12], ["M9", 374.424, 79.12], ["M9", 378.424, 79.12],
+    ["M9", 382.424, 79.12], ["M9", 386.424, 79.12], ["M9", 374.424, 129.12],
+    ["M9", 378.424, 129.12], ["M9", 382.424, 129.12], ["M9", 386.424, 129.12],
+    ["M9", 374.424, 179.12], ["M9", 378.424, 179.12], ["M9", 382.424, 179.12],
+    ["M9", 386.424, 179.12], ["M9", 374.424, 229.12], ["M9", 378.424, 229.12],
+    ["M9", 382.424, 229.12], ["M9", 386.424, 229.12], ["M9", 374.424, 279.12],
+    ["M9", 378.424, 279.12], ["M9", 382.424, 279.12], ["M9", 386.424, 279.12],
+    ["M9", 374.424, 329.12], ["M9", 378.424, 329.12], ["M9", 382.424, 329.12],
+    ["M9", 386.424, 329.12], ["M9", 374.424, 379.12], ["M9", 378.424, 379.12],
+    ["M9", 382.424, 379.12], ["M9", 386.424, 379.12], ["M9", 474.424, 29.12],
+    ["M9", 478.424, 29.12], ["M9", 482.424, 29.12], ["M9", 486.424, 29.12],
+    ["M9", 474.424, 79.12], ["M9", 478.424, 79.12], ["M9", 482.424, 79.12],
+    ["M9", 486.424, 79.12], ["M9", 474.424, 129.12], ["M9", 478.424, 129.12],
+    ["M9", 482.424, 129.12], ["M9", 486.424, 129.12], ["M9", 474.424, 179.12],
+    ["M9", 478.424, 179.12], ["M9", 482.424, 179.12], ["M9", 486.424, 179.12],
+    ["M9", 474.424, 229.12], ["M9", 478.424, 229.12], ["M9", 482.424, 229.12],
+    ["M9", 486.424, 229.12], ["M9", 474.424, 279.12], ["M9", 478.424, 279.12],
+    ["M9", 482.424, 279.12], ["M9", 486.424, 279.12], ["M9", 474.424, 329.12],
+    ["M9", 478.424, 329.12], ["M9", 482.424, 329.12], ["M9", 486.424, 329.12],
+    ["M9", 474.424, 379.12], ["M9", 478.424, 379.12], ["M9", 482.424, 379.12],
+    ["M9", 486.424, 379.12], ["M9", 574.424, 29.12], ["M9", 578.424, 29.12],
+    ["M9", 582.424, 29.12], ["M9", 586.424, 29.12], ["M9", 574.424, 79.12],
+    ["M9", 578.424, 79.12], ["M9", 582.424, 79.12], ["M9", 586.424, 79.12],
+    ["M9", 574.424, 129.12], ["M9", 578.424, 129.12], ["M9", 582.424, 129.12],
+    ["M9", 586.424, 129.12], ["M9", 574.424, 179.12], ["M9", 578.424, 179.12],
+    ["M9", 582.424, 179.12], ["M9", 586.424, 179.12], ["M9", 574.424, 229.12],
+    ["M9", 578.424, 229.12], ["M9", 582.424, 229.12], ["M9", 586.424, 229.12],
+    ["M9", 574.424, 279.12], ["M9", 578.424, 279.12], ["M9", 582.424, 279.12],
+    ["M9", 586.424, 279.12], ["M9", 574.424, 329.12], ["M9", 578.424, 329.12],
+    ["M9", 582.424, 329.12], ["M9", 586.424, 329.12], ["M9", 574.424, 379.12],
+    ["M9", 578.424, 379.12], ["M9", 582.424, 379.12], ["M9", 586.424, 379.12]
 ]

@@ -34,8 +34,8 @@ set clock_layers M4-M7
 set rail_width 0.018
 set m7_strap {width 0.544 spacing 1.6 pitch 5.4 offset 2.7}
 set m8_strap {width 1.92 spacing 1.28 pitch 6.4 offset 5.4}
-set m9_strap {width 1.92 pitch 3.2 offset -6.4}
-set m9_per_bump 5
+set m9_strap {width 1.92 pitch 4.0 offset -6.0}
+set m9_per_bump 4
 set bump_pitch 50.0
 set m6_m7_cut_pitch 0.078
 set m8_m9_cut_pitch 0.114

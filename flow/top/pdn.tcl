@@ -58,6 +58,33 @@ tiles_as_west_halves
 pdngen
 tiles_whole
 
+# list each net's M9 straps
+proc m9_boxes {net_name} {
+    set boxes {}
+    foreach swire [[[ord::get_db_block] findNet $net_name] getSWires] {
+        foreach wire [$swire getWires] {
+            if {![$wire isVia] && [[$wire getTechLayer] getName] eq "M9"} {
+                lappend boxes [lmap edge {xMin yMin xMax yMax} { ord::dbu_to_microns [$wire $edge] }]
+            }
+        }
+    }
+    return $boxes
+}
+
+# stop on a feed point that no strap of its net covers
+# The grid generator drops M9 straps without a message where they stand 3.2 um apart.
+proc on_strap {boxes x y} {
+    foreach box $boxes {
+        lassign $box x0 y0 x1 y1
+        if {$x >= $x0 && $x <= $x1 && $y >= $y0 && $y <= $y1} {
+            return 1
+        }
+    }
+    return 0
+}
+set strap_boxes [dict create VDD [m9_boxes VDD] VSS [m9_boxes VSS]]
+set uncovered {}
+
 # feed points: one on each M9 strap of a bump, at the bump's centre
 set points [open [file join $::env(STAGE_DIR) bumps.txt] w]
 puts $points "# net layer x_um y_um"
@@ -67,11 +94,19 @@ for {set i 0} {$i < $columns} {incr i} {
     for {set j 0} {$j < $rows} {incr j} {
         set y [expr {$bump_y0 + $j * $bump_pitch}]
         for {set k 0} {$k < $m9_per_bump} {incr k} {
-            puts $points [format "%s M9 %.3f %.3f" $net [expr {$x + [m9_shift $k]}] $y]
+            set point_x [expr {$x + [m9_shift $k]}]
+            puts $points [format "%s M9 %.3f %.3f" $net $point_x $y]
+            if {![on_strap [dict get $strap_boxes $net] $point_x $y]} {
+                lappend uncovered [format "%s (%.3f, %.3f)" $net $point_x $y]
+            }
         }
     }
 }
 close $points
 puts "pdn: $columns x $rows bumps, [expr {$columns * $rows * $m9_per_bump}] feed points"
+puts "pdn: [dict size $strap_boxes] nets, [llength [dict get $strap_boxes VDD]] and [llength [dict get $strap_boxes VSS]] M9 straps, [llength $uncovered] feed points off them"
+if {[llength $uncovered]} {
+    error "pdn: [llength $uncovered] feed points lie on no M9 strap of their net: [lrange $uncovered 0 4]"
+}
 
 save_stage
