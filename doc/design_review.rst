@@ -79,8 +79,9 @@ Findings on the plan
        twice as far apart as a same-rail grid.
      - serious
      - 2.0% for the top and 0.4% for a tile at virus power.
-     - not run yet. The top's grid is built on the real bump sites (288
-       feed points), but sign-off's IR check has not run at either level
+     - sign-off's ``ir`` item at both levels: the tile 0.22%; the top
+       1.79% (VDD) and 1.57% (VSS) on 384 feed points at the real bump
+       sites, and own check ``own-check-ir`` for 1.25 times virus power
    * - R9
      - More than 8 engines cannot be built with 36 SRAMs.
      - serious

@@ -179,16 +179,56 @@ the cause, the fix and the figures before and after.
      - not run (DRC ran out of memory)
      - IR not measured (power item lacked the tile's report)
      - ``top_closure.rst``
-   * - tile with the memories' LEF pins drawn (``2d1ac10`` and the next commit)
+   * - tile with the memories' LEF pins drawn (``ea5ee83``)
      - tile
-     - sign-off, whole run, stopped at landing
-     - ``slack`` passes, 54 of 54
+     - sign-off, whole run, ``SIGNOFF PASS``
+     - +25.8
      - 0
-     - passes
+     - +7.1 (FF)
      - 0
-     - not reported by landing
-     - ``lvs`` passes, 7 of 7
+     - 0
+     - 72,652 cells, IR 0.22%
      - ``top_closure.rst``, ``signoff/rex_tile.txt``
+   * - top inputs repaired for flat hold (``f6a6009``)
+     - top
+     - routed, GDS; flat timing
+     - +53.9 (flow)
+     - 0
+     - +8.9 (FF)
+     - 0
+     - not run
+     - flat hold -2.9 to +7.2 ps (FF)
+     - ``top_closure.rst``
+   * - top, whole sign-off on ``f6a6009``
+     - top
+     - sign-off, whole run, ``SIGNOFF FAIL``
+     - +52.6
+     - 0
+     - +8.2 (FF)
+     - 0
+     - 0 judged markers; the stale ``drc`` pending row failed
+     - ``ir`` stopped: 192 feed points on no M9 strap
+     - ``top_closure.rst``
+   * - top with four M9 straps a bump (``284ff7f``), power and ``ir`` only
+     - top
+     - sign-off, ``--only power,ir``
+     - +60.8 (flow)
+     - 0
+     - +8.4 (FF, flow)
+     - 0
+     - not run
+     - IR 1.79% VDD, 1.57% VSS
+     - ``top_closure.rst``
+   * - top, whole sign-off on ``284ff7f``
+     - top
+     - sign-off, whole run, ``SIGNOFF OPEN``
+     - +59.0
+     - 0
+     - +6.1 (FF)
+     - 0
+     - 0 judged markers (258 rules)
+     - IR 1.79% VDD, 1.57% VSS
+     - ``top_closure.rst``, ``signoff/rex_top.txt``
 
 The tile-routed row is the tile back end's run of the commit that added the
 clock tree and routing stages. Hold before a clock tree is only indicative.

@@ -73,8 +73,133 @@ deck allows 2.0 um at most, and 1.0 um of spacing), and five M9 straps of
 um across. The feed points follow the straps (480 points, ``make
 bump-sources``).
 
-Results
--------
+M9 straps dropped by the grid generator
+---------------------------------------
+
+The top's whole sign-off on the layout of ``f6a6009`` (run below) stopped
+its ``ir`` item on the feed points:
+
+::
+
+   error drop/VDD: power.sources: ['M9', 27.224, 29.12] lies on no wire of VDD
+   error drop/VSS: power.sources: ['M9', 77.224, 29.12] lies on no wire of VSS
+
+The DEF held three M9 straps a bump, at -6.4, 0 and +6.4 um from its centre,
+where the grid stage had asked for five at a 3.2 um pitch. The grid
+generator left out every second strap without a message. Trials of the grid
+stage alone, counting the straps in its DEF:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Straps a bump, width, pitch
+     - Straps laid
+   * - 5, 1.92 um, 3.2 um
+     - 3 (the second and fourth dropped)
+   * - 5, 1.6 um, 3.2 um
+     - 3
+   * - 5, 1.2 um, 3.2 um
+     - 3
+   * - 1, 1.92 um, at -3.2 um
+     - 1
+   * - 4, 1.92 um, 3.2 um
+     - 2
+   * - 3, 1.92 um, 4.8 um
+     - 3
+   * - 4, 1.92 um, 4.4 um
+     - 4
+   * - 4, 1.92 um, 4.0 um
+     - 4
+
+A strap alone at -3.2 um stands, and the drop does not depend on the width,
+so the deck's spacing (1.0 um for wide M9) is not the cause. The grid of
+``2d1ac10`` therefore had three straps of 1.92 um a bump, 5.76 um of M9
+against the four of 1.6 um (6.4 um) on ``c9585e6``, and 192 of its 480
+feed points stood on no wire. Its ``grid`` item and ``make
+bump-sources-check`` passed, because neither reads the feed points against
+the wires.
+
+Fix (``284ff7f``): four straps of 1.92 um at a 4.0 um pitch, 13.9 um across
+under each bump (7.68 um of M9), and 384 feed points. The power grid stage
+now reads each net's M9 straps from the database and stops on a feed point
+that none of them covers. With the old setting it stopped on the 192
+points; with the new one it finds none. A ``--only power,ir`` run on the
+rebuilt top then read:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Grid
+     - VDD
+     - VSS
+   * - ``c9585e6``: M8 1.6 um, four M9 straps of 1.6 um
+     - 1.98%
+     - 2.01%
+   * - ``284ff7f``: M8 1.92 um, four M9 straps of 1.92 um
+     - 1.79%
+     - 1.57%
+
+Hold at the stream port in flat timing
+--------------------------------------
+
+``make own-check-flat`` on the layouts of ``2d1ac10`` and the next commit
+failed hold at FF by 2.9 ps in every mode, on one path:
+
+::
+
+   Startpoint: m_axis_tready (input port clocked by clk)
+   Endpoint: u_output.main_valid_q$_DFFE_PP_
+      350.2 ^ u_tile5/u_ring.core_word_q[32]$_DFF_P_/CLK   (reference of the input delay)
+      430.5   data arrival time
+      433.4   data required time
+       -2.9   slack (VIOLATED)
+
+The port budgets take their reference from the register nearest the mean
+arrival of the clock. Timed with the tiles' views, that register is a hub
+register of this level; in flat timing the tiles' own registers count too,
+and the mean lies 14.4 ps earlier at FF. The same path showed +11.5 ps of
+hold in the top's sign-off timing. Inputs lose hold by this shift, and the
+outputs gain it.
+
+Fix: the routing stage repairs hold with every input's minimum delay 20 ps
+below its budget (``input_hold_margin`` in the top's constraints, which is 0
+everywhere else), both on the global routes and on the detailed ones. The
+constraints that sign-off and the views read are unchanged. The top was
+rebuilt from synthesis with ``make top-all`` on commit ``f6a6009``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Before
+     - After
+   * - routed setup, SS (flow)
+     - +66.0 ps
+     - +53.9 ps
+   * - routed hold, FF (flow)
+     - +7.4 ps
+     - +8.9 ps
+   * - flat setup, SS, every mode
+     - +15.6 ps
+     - +15.6 ps
+   * - flat hold, FF, every mode
+     - -2.9 ps
+     - +7.2 ps
+   * - worst hold across a tile boundary, flat, FF
+     - +7.2 ps
+     - +16.1 ps
+   * - top-to-tile clock skew at the port registers (budget 45.5 ps)
+     - not run
+     - 35.4 ps at most
+
+The worst flat setup (+15.6 ps) and hold (+7.2 ps) now lie inside the tiles,
+as on the layouts of ``c9585e6``. ``make equivalence-top``,
+``scan-shift-top``, ``reset-x-top``, ``gate-bench`` (the ten bench runs on
+both final netlists, ``gate_bench.rst``) and ``gate-bench-selftest`` passed
+on the rebuilt top.
+
+First runs on the new layouts
+-----------------------------
 
 ``make tile-all top-all`` rebuilt the tile's GDS and the top from its
 floorplan on commit ``2d1ac10`` and the next one (the build folder of the
@@ -108,5 +233,52 @@ four or seven threads each:
 ``make scan-shift-top`` (all 16 chains of the finished top netlist) passed on
 the new layout.
 
-Next: run the top's whole sign-off alone after the tile's run, with the
-tile's report in place (about 75 minutes and 30 GB for its DRC).
+The top's DRC needs about 30 GB for the sign-off process, so the later
+whole runs ran one at a time, the tile's first, since the top's ``power``
+and ``ir`` items read the tile's report.
+
+Results
+-------
+
+The tile's whole run on the GDS of ``ea5ee83`` ended ``SIGNOFF PASS`` in
+99 minutes: DRC (258 rules) and LVS clean with the memories' pins drawn,
++25.8 ps setup at SS, +7.1 ps hold at FF, and 0.22% static drop on both
+nets.
+
+The top's whole run on the layout of ``f6a6009`` ended ``SIGNOFF FAIL`` in
+about 107 minutes. Its DRC found no marker in a judged rule, so the only
+failure of ``drc`` was the pending row for M4.W.3, which the sign-off
+command asks to remove; ``lvs`` passed (0 of 38,796 nets open), and so did
+``electrical``, ``slack``, ``clocks``, ``routing``, ``sdc``,
+``constrained`` and ``exceptions``. ``ir`` stopped on the feed points, as
+told above. Both rows left the pending list with the grid fix.
+
+The top's whole run on the layout of ``284ff7f`` ended ``SIGNOFF OPEN``:
+every item failed is a ``tool:`` row of the pending list (``placement``,
+the ``macros`` overlap, and the ``equiv`` and ``rtl`` macro items), and the
+other 25 checks passed in about 100 minutes.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Figure
+   * - setup, SS
+     - +59.0 ps
+   * - hold, FF
+     - +6.1 ps
+   * - static drop
+     - 1.79% VDD, 1.57% VSS (limit 2.0%)
+   * - DRC
+     - 258 rules, no marker in a judged rule
+   * - LVS
+     - 0 of 39,207 nets open
+   * - power, virus run, TT
+     - 328.8 mW
+
+``make own-check-ir`` on the two reports gives 2.51% (VDD) and 2.24% (VSS)
+at 1.25 times virus power, against 3%. On the same layouts flat timing
+gives +15.6 ps setup at SS and +7.2 ps hold at FF in every mode, and
+``make equivalence-top``, ``scan-shift-top``, ``reset-x-top``,
+``gate-bench``, ``gate-bench-selftest``, ``own-check-slvt`` and
+``own-check-channels`` passed.
