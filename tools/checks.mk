@@ -2,14 +2,14 @@
 
 # unit benches
 unit:
-	$(if $(wildcard tools/run_engine_unit.sh),tools/run_engine_unit.sh)
-	tools/run_ring_unit.sh
+	$(if $(wildcard tools/run_engine_unit.sh),REX_ENGINE_BUILD=$(BUILD)/engine_unit tools/run_engine_unit.sh)
+	REX_RING_BUILD=$(BUILD)/ring_unit tools/run_ring_unit.sh
 	tools/run_tile_unit.sh
 	tools/run_top_unit.sh
 
 # top bench
 bench:
-	tools/run_bench.sh --jobs 4
+	REX_BENCH_DIR=$(BUILD)/bench tools/run_bench.sh --jobs 4
 
 # equivalence of each level's latest netlist to its RTL
 EQ_BUDGET ?= 300
@@ -67,7 +67,7 @@ equivalence-tile: $(call stage_target,$(TILE_EQ_STAGE),$(TILE),rex_tile) $(TILE_
 equivalence-top: $(call stage_target,$(TOP_EQ_STAGE),$(TOP),rex_top) $(TOP_EQ)/synth/stages/hints.lec
 	@$(TOP_PIN) $(EQUIVALENCE) --top rex_top --work $(TOP_EQ) --netlist $(TOP_EQ_NETLISTS) \
 		--rtl $(TOP_RTL) --lib $(TOP_SLOW_LIBS) --blackbox rex_tile --box-lib $(TILE_SLOW_LIB) \
-		--clock clk ring_clk --scan-head u_tile0 --hints $(TOP_EQ)/synth/stages --threads $(THREADS) --budget $(EQ_BUDGET)
+		--clock clk ring_clk --hints $(TOP_EQ)/synth/stages --threads $(THREADS) --budget $(EQ_BUDGET)
 
 equivalence: equivalence-tile equivalence-top
 

@@ -42,8 +42,6 @@ parser.add_argument("--hints", help="folder of synthesis stages that guides the 
 parser.add_argument("--scan-cell", default="SDFH", help="name prefix of the scan flip-flops")
 parser.add_argument("--scan-enable", default="scan_en")
 parser.add_argument("--scan-out", default="scan_out")
-parser.add_argument("--scan-head", nargs="*", default=[],
-                    help="box instances whose scan_in the layout feeds from the level's own chain segment")
 parser.add_argument("--threads", type=int, default=4)
 parser.add_argument("--budget", type=int, default=300, help="seconds for eqcheck")
 args = parser.parse_args()
@@ -105,17 +103,6 @@ if scan_cells:
                           rf"\1wire\2 {args.scan_out};", text, count=1, flags=re.M)
     if count != 1:
         fail(f"no output declaration of {args.scan_out} in {netlist}")
-    # The layout puts the level's own scan segment ahead of these boxes, where the RTL wires them to the
-    # scan_in port. The copy takes the RTL's wiring back, since with the enable held at 0 no box reads it.
-    for instance in args.scan_head:
-        block = re.search(rf"\b{re.escape(instance)}\s*\((.*?)\);", text, re.S)
-        if block is None:
-            fail(f"no instance {instance} in {netlist}")
-        pins, count = re.subn(r"\.scan_in\s*\((\{[^}]*\}|[^()]*)\)", ".scan_in(scan_in)", block.group(1), count=1)
-        if count != 1:
-            fail(f"{instance} has no scan_in connection in {netlist}")
-        text = text[:block.start(1)] + pins + text[block.end(1):]
-        say(f"{instance}.scan_in wired to the scan_in port in the copy, as the RTL has it")
 else:
     say("no scan flip-flops, so every port is compared")
 with open(os.path.join(inputs, "net.v"), "w") as handle:

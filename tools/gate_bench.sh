@@ -14,7 +14,7 @@ EOF
 test_name=""
 top_netlist=""
 tile_netlist=""
-work=/var/cache/rex/gate_bench
+work=build/gate_bench
 cpus=12-14
 timeout_s=10800
 min_memory=4

@@ -26,7 +26,7 @@ while [ $# -gt 0 ]; do
 done
 [ "$jobs" -ge 1 ] && [ "$jobs" -le 4 ] || usage
 
-scratch=${REX_BENCH_DIR:-/var/cache/rex/bench}
+scratch=${REX_BENCH_DIR:-build/bench}
 mkdir -p "$scratch/logs"
 period=$(python3 -c 'import json; print(json.load(open("design.json"))["clocks"][0]["period_ns"])')
 

@@ -18,8 +18,8 @@ for tool in verilator poppy; do
   fi
 done
 
-# keep builds outside the work tree
-build=${REX_ENGINE_BUILD:-/var/cache/rex/engine/unit}
+# keep builds in the build folder
+build=${REX_ENGINE_BUILD:-$root/build/engine_unit}
 mkdir -p "$build"
 
 # write the file list

@@ -18,8 +18,8 @@ for tool in verilator poppy; do
   fi
 done
 
-# keep builds outside the work tree
-build=${REX_RING_BUILD:-/var/cache/rex/ring}
+# keep builds in the build folder
+build=${REX_RING_BUILD:-$root/build/ring_unit}
 mkdir -p "$build"
 
 # write the file lists
