@@ -140,20 +140,39 @@ Second set of cases
      - serious
      - Fixed. A loaded-image valid bit, cleared by core reset, BIST and any
        ring write to the loaded image's words.
-     - bench ``+test=images`` (``rewrite loaded``). The core reset part
-       has no directed test yet.
+     - bench ``+test=images`` (``rewrite loaded``) and ``+test=reset``
+       (``core at minimum``): tiles 3 and 4 hold images 0 and 1 through a
+       core reset of 20 cycles, ``STATUS`` then reads no image, and
+       documents for image 0 load it again, which ``STATUS`` and the
+       records show. The run was seen to fail with every tile's
+       ``u_config.loaded_valid_q`` forced high from each core reset to the
+       next load, on both ``STATUS`` reads after the reset and on tile 4's
+       records, which came from image 1. Model test
+       ``test_core_reset_clears_the_valid_bit_and_the_image`` checks the
+       model's side.
    * - S3
      - A per-engine order matrix cannot rank a start handed over from
        another engine against local ones, so the leftmost match can be lost.
      - serious
      - Open. A tile-wide order over all 64 registers (2,016 bits and a
        16-way row copy per register) was judged too large for this pass.
-       The interface page states the rule that the design follows, and the
-       case is listed as a known limit.
+       The interface page states the rule that the design follows and a
+       condition on the rule set under which every record is the leftmost
+       match, and the case is listed as a known limit.
      - model tests ``test_local_start_before_the_handover_wins_over_the_leftmost``
        and ``test_handover_before_the_local_start_keeps_the_leftmost``, and
-       bench ``+test=match``, which check the stated rule, not the
-       leftmost match
+       bench ``+test=match``, which check the stated rule. The condition is
+       checked by ``leftmost_breaks``, which model tests
+       ``test_leftmost_condition_refuses_a_local_suffix_beside_a_handover``,
+       ``test_leftmost_condition_refuses_handovers_from_two_registers`` and
+       ``test_leftmost_condition_holds_with_the_suffix_in_another_engine``
+       try, and ``test_bench_rule_sets_and_the_leftmost_condition`` runs on
+       every rule set that a bench document is scanned with. Tile 0's
+       rules in ``+test=match`` (engines 1 and 7), its register layout and
+       the dense layout of ``+test=images`` do not meet it. The check
+       takes the register rule of the interface page as given and does
+       not test it, and every bench run checks the records against the
+       stated rule.
    * - S4
      - Repeated image loads on one tile held the shared ``s_axis_tready``
        low and starved the other five to 0.89 byte per cycle.

@@ -45,8 +45,9 @@ A core reset alone (``rst_n`` low, ``ring_rst_n`` high) has this effect:
   pulse is given in that time, and every tile's credit count returns to the
   feed FIFO depth (10 beats). A transfer in the first four cycles can be
   accepted and is then lost.
-* The loaded-image valid bit of every tile is cleared, so the next document
-  loads its image. The class SRAMs and the image store keep their contents.
+* The loaded-image valid bit of every tile is cleared and the loaded image
+  returns to 0, so the next document loads its image. The class SRAMs and the
+  image store keep their contents.
 * The ring keeps running. ``ring_in_ready`` is low while the core is in reset.
   A memory command or BIST start that is already waiting for the core is
   carried out after the core leaves reset, and then answered.
@@ -279,9 +280,39 @@ the registers of its active accepting states, and its state is the lowest
 active accepting state that uses that register. The start offset is that
 register's value and the end offset is ``k``.
 
-A handed-over start ranks by the cycle in which it was handed over, not by its
-offset. A match whose start was handed over can therefore lose to a later
-local start in the receiving engine. This is a known limit of the design.
+A start ranks by the offset that it loads, so the matrix orders the registers
+loaded by starts exactly by their values. A handed-over start ranks by the
+cycle in which it was handed over, not by its offset. A match whose start was
+handed over can therefore lose to a later local start in the receiving engine,
+and of several handovers in one cycle the lowest predecessor wins, not the
+earliest start. This is a known limit of the design.
+
+Leftmost matches
+~~~~~~~~~~~~~~~~
+
+A record is the leftmost match when its start is the earliest start held by
+any active accepting state of its engine. With states assigned registers as
+above, every record is the leftmost match if the rule set meets two conditions
+for every engine ``e`` and every byte value ``v``:
+
+* The accepting states of ``e`` whose class contains ``v`` use one register,
+  or none of them uses a register that can take a handed-over value (a
+  register of a state of ``e`` with a predecessor in another engine).
+* Of the states in other engines that are predecessors of states of ``e``,
+  those whose class contains ``v`` all use one register of one engine.
+
+The first condition leaves the match select a single register, or registers
+loaded by starts only, which the matrix orders by their values. The second
+makes all handovers into an engine in one cycle carry the value of one
+register, so the choice of predecessor cannot change the start. For example,
+a rule set meets both when each engine receives at most one rule from another
+engine, and no other accepting state of that engine shares a byte with the
+accepting states of that rule.
+
+For a rule set that breaks a condition, the records still follow the rules
+above, but a record of an engine that receives a handover can carry a later
+start than the leftmost match. ``leftmost_breaks`` in ``model/rex_model.py``
+checks a rule set against both conditions.
 
 Records and trailers
 --------------------

@@ -11,8 +11,8 @@ sys.path.insert(0, str(pathlib.Path(__file__).resolve().parent))
 import rex_dense  # noqa: E402
 from rex_model import (CLASS_SRAMS, ENGINES, MEM_IMAGE, NODE_ALL, NODE_MASTER, REG_BIST_CTRL,  # noqa: E402
                        REG_BIST_RESULT, REG_MEM_ADDR, REG_MEM_CMD, REG_MEM_DATA0, REG_MEM_SEL, REG_STATUS,
-                       REGISTERS, TILES, Top, burst_drop_safe, lower_drop_bound, record_word, ring_header, scan,
-                       xorshift_fill, zero_drop_safe)
+                       REGISTERS, TILES, Rules, Top, burst_drop_safe, leftmost_breaks, lower_drop_bound, record_word,
+                       ring_header, scan, xorshift_fill, zero_drop_safe)
 from rex_rules import RuleSet  # noqa: E402
 
 ROOT = pathlib.Path(__file__).resolve().parent.parent
@@ -102,6 +102,7 @@ class Program:
         self.ring_count = 0
         self.unsafe_tiles = set()
         self.epochs = [0] * TILES
+        self.scanned = {}
 
     def emit(self, value, comment=None):
         if comment:
@@ -206,6 +207,9 @@ class Program:
         """Run a document through the model, in program order, and return it unsent."""
         doc = Document(tile, image, segments, **options)
         if tile < TILES:
+            model = self.top.tiles[tile]
+            key = (tuple(model.configs(image)), tuple(model.classes()))
+            self.scanned.setdefault(key, set()).add((tile, image))
             doc.result = self.top.document(tile, doc.data, image)
             doc.lower_bound = lower_drop_bound(doc.result.offsets)
             self.docs.append(doc)
@@ -891,6 +895,7 @@ def reset():
     rules = RuleSet()
     rules.rule(0, "reset", 0)
     rules.rule(0, "[0-9]+!", 64)
+    rules.rule(1, "set", 128)
     p.setup(rules)
     p.source(credits=True)
     traffic = b"reset 123! " * 4
@@ -925,13 +930,26 @@ def reset():
         p.ring(tile, False, REG_MEM_SEL)
         p.ring(tile, False, REG_MEM_DATA0 + 5)
 
+    # Tile 3 holds image 0 and tile 4 image 1 across the reset, and both then ask for image 0.
+    # A valid bit that survived the reset would skip tile 3's load unseen in its records, so
+    # STATUS is read on both sides of the reset and after the documents. Tile 4 would also
+    # scan with image 1, since the reset returns the image number to 0.
     p.note("core at minimum")
+    p.doc(3, 0, raw(traffic))
+    p.doc(4, 1, raw(traffic))
+    p.wait()
+    for tile in (3, 4):
+        p.ring(tile, False, REG_STATUS, mask=0x07, comment=f"tile {tile} holds its image")
     p.reset_begin(RESET_CORE)
     p.top.core_reset()
     p.reset_end(RESET_CORE, core_cycles=20)
+    for tile in (3, 4):
+        p.ring(tile, False, REG_STATUS, mask=0x07, comment=f"tile {tile} has no image after the reset")
     p.doc(3, 0, raw(traffic))
-    p.ring(3, False, REG_STATUS, mask=0x01, expect=0x01)
+    p.doc(4, 0, raw(traffic))
     p.wait()
+    for tile in (3, 4):
+        p.ring(tile, False, REG_STATUS, mask=0x07, comment=f"tile {tile} loaded image 0 again")
 
     p.note("ring at minimum")
     p.reset_begin(RESET_RING)
@@ -989,6 +1007,22 @@ def sweep():
 RUNS = [workload, virus, bist, match, images, stall, b2b, ring, reset, sweep]
 
 
+def leftmost(program):
+    """(label, breaks) for each rule set that the program's documents are scanned with."""
+    results = []
+    versions = {}
+    for (configs, classes), users in program.scanned.items():
+        tiles = sorted({tile for tile, _ in users})
+        images = sorted({image for _, image in users})
+        label = f"{program.name} {'tiles' if len(tiles) > 1 else 'tile'} {','.join(map(str, tiles))}" \
+            f" image {','.join(map(str, images))}"
+        versions[label] = versions.get(label, 0) + 1
+        if versions[label] > 1:
+            label += f" version {versions[label]}"
+        results.append((label, leftmost_breaks(Rules(configs), list(classes))))
+    return results
+
+
 def build(directory):
     directory.mkdir(parents=True, exist_ok=True)
     written = {}
@@ -996,7 +1030,7 @@ def build(directory):
         program = run()
         path = directory / f"{program.name}.hex"
         path.write_text(program.finish())
-        written[program.name] = (len(program.docs), program.ring_count)
+        written[program.name] = (len(program.docs), program.ring_count, leftmost(program))
     return written
 
 
@@ -1004,8 +1038,14 @@ def main():
     parser = argparse.ArgumentParser(description="Write the testbench's cases from the reference model.")
     parser.add_argument("--out", type=pathlib.Path, default=CASES)
     args = parser.parse_args()
-    for name, (docs, commands) in build(args.out).items():
+    for name, (docs, commands, rule_sets) in build(args.out).items():
         print(f"{name}: {docs} documents, {commands} ring commands")
+        for label, breaks in rule_sets:
+            engines = sorted({engine for engine, _ in breaks})
+            if engines:
+                print(f"  {label}: breaks the leftmost condition in engines {', '.join(map(str, engines))}")
+            else:
+                print(f"  {label}: meets the leftmost condition")
 
 
 if __name__ == "__main__":

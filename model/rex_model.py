@@ -220,6 +220,47 @@ def handed_over(rules, active, receivers, offsets):
     return offsets[best // ENGINE_STATES][rules.register[best]]
 
 
+def leftmost_breaks(rules, classes):
+    """(engine, reason) for each engine that can report other than the leftmost start, empty when none can.
+
+    A byte breaks an engine's ranking when the accepting states that it can
+    activate use more than one register and one of them can take a handed-over
+    value, or when the states that it can activate in other engines hand over
+    into the engine from more than one register.
+    """
+    seen = 0
+    for members in classes:
+        seen |= members
+    handed = [set() for _ in range(ENGINES)]
+    feeders = [0] * ENGINES
+    for state, word in enumerate(rules.configs):
+        if not seen >> state & 1:
+            continue
+        engine = state // ENGINE_STATES
+        for w in range(8):
+            predecessor = state - 6 + w
+            if word >> w & 1 and 0 <= predecessor < STATES and predecessor // ENGINE_STATES != engine:
+                handed[engine].add(rules.register[state])
+                feeders[engine] |= 1 << predecessor
+
+    breaks = []
+    for e in range(ENGINES):
+        accepting = rules.accept & ENGINE_MASK[e]
+        for byte, members in enumerate(classes):
+            registers = {rules.register[s] for s in bits(members & accepting)}
+            if len(registers) > 1 and registers & handed[e]:
+                breaks.append((e, f"byte 0x{byte:02x} ranks handed-over register {min(registers & handed[e])} "
+                                  f"among registers {sorted(registers)}"))
+                break
+        for byte, members in enumerate(classes):
+            sources = {(p // ENGINE_STATES, rules.register[p]) for p in bits(members & feeders[e])}
+            if len(sources) > 1:
+                breaks.append((e, f"byte 0x{byte:02x} activates handovers from "
+                                  + " and ".join(f"engine {s} register {r}" for s, r in sorted(sources))))
+                break
+    return breaks
+
+
 def lower_drop_bound(offsets, slack=20):
     """Fewest drops possible when the record arbiter writes one record a cycle.
 
@@ -384,6 +425,7 @@ class Tile:
 
     def core_reset(self):
         self.loaded_valid = False
+        self.loaded_image = 0
 
     def configs(self, image):
         words = self.image_store[image * IMAGE_WORDS:(image + 1) * IMAGE_WORDS]

@@ -9,10 +9,10 @@ sys.path.insert(0, str(ROOT / "model"))
 
 import gen_cases  # noqa: E402
 import rex_dense  # noqa: E402
-from rex_model import (ENGINE_STATES, ENGINES, REG_MEM_ADDR, REG_MEM_CMD, REG_MEM_DATA0, REG_MEM_SEL,  # noqa: E402
-                       REG_STATUS, REGISTER_SHIFT, RING_ERROR, START, Rules, Tile, Top, beats, burst_drop_safe,
-                       decode_record, decode_trailer, lower_drop_bound, record_word, ring_header, scan, trailer_word,
-                       xorshift_fill, zero_drop_safe)
+from rex_model import (ACCEPT, DRIVE, ENGINE_STATES, ENGINES, GLOBAL_SELECT, LISTEN, REG_MEM_ADDR,  # noqa: E402
+                       REG_MEM_CMD, REG_MEM_DATA0, REG_MEM_SEL, REG_STATUS, REGISTER_SHIFT, RING_ERROR, START, STATES,
+                       Rules, Tile, Top, beats, burst_drop_safe, decode_record, decode_trailer, leftmost_breaks,
+                       lower_drop_bound, record_word, ring_header, scan, trailer_word, xorshift_fill, zero_drop_safe)
 from rex_rules import RuleSet, parse  # noqa: E402
 
 
@@ -133,6 +133,79 @@ def test_virus_reports_every_engine_every_byte():
     assert all(s % 64 == 0 for s, _, _ in matches)
 
 
+# leftmost condition
+def earliest_starts(rules, data):
+    """Earliest start of a live attempt in an active accepting state, for each (offset, engine)."""
+    configs = rules.images[0]
+    table = classes(rules)
+    best = {}
+    found = {}
+    for k, byte in enumerate(data):
+        following = {}
+        for state in range(STATES):
+            if not table[byte] >> state & 1:
+                continue
+            word = configs[state]
+            engine = state // ENGINE_STATES
+            starts = [k] if word & START else []
+            starts += [best[state - 6 + w] for w in range(8) if word >> w & 1 and state - 6 + w in best]
+            if word & LISTEN:
+                starts += [start for driver, start in best.items() if driver // ENGINE_STATES == engine
+                           and configs[driver] & DRIVE and (configs[driver] ^ word) & GLOBAL_SELECT == 0]
+            if starts:
+                following[state] = min(starts)
+        best = following
+        for state, start in best.items():
+            if configs[state] & ACCEPT:
+                key = (k, state // ENGINE_STATES)
+                found[key] = min(found.get(key, start), start)
+    return found
+
+
+def reported_starts(rules, data):
+    return {(m.offset, m.engine): m.start for m in scan(Rules(rules.images[0]), classes(rules), data)}
+
+
+def test_leftmost_condition_refuses_a_local_suffix_beside_a_handover():
+    rules = RuleSet()
+    literal = bytes(range(0xE0, 0xF4))
+    rules.rule(0, literal, 438)
+    rules.rule(0, literal[5:], 470)
+    breaks = leftmost_breaks(Rules(rules.images[0]), classes(rules))
+    assert [engine for engine, _ in breaks] == [7]
+    print(f"refused: engine 7, {breaks[0][1]}")
+    assert reported_starts(rules, literal)[(19, 7)] == 5
+    assert earliest_starts(rules, literal)[(19, 7)] == 0
+
+
+def test_leftmost_condition_refuses_handovers_from_two_registers():
+    rules = RuleSet()
+    rules.state(0, 60, b"b", start=True, register=1)
+    rules.state(0, 61, b"a", start=True, register=2)
+    rules.state(0, 62, b"b", window=[61], register=2)
+    rules.state(0, 64, b"c", window=[60, 62], accept=True, register=0)
+    breaks = leftmost_breaks(Rules(rules.images[0]), classes(rules))
+    assert [engine for engine, _ in breaks] == [1]
+    print(f"refused: engine 1, {breaks[0][1]}")
+    # the lower predecessor 60 wins with the later start
+    assert reported_starts(rules, b"abc") == {(2, 1): 1}
+    assert earliest_starts(rules, b"abc") == {(2, 1): 0}
+
+
+def test_leftmost_condition_holds_with_the_suffix_in_another_engine():
+    rules = RuleSet()
+    literal = bytes(range(0xE0, 0xF4))
+    rules.rule(0, literal, 438)
+    rules.rule(0, literal[5:], 300)
+    rules.rule(0, bytes(range(0xC0, 0xD4)), 54)
+    rules.rule(0, "CAT", 150)
+    rules.rule(0, "AT", 155)
+    assert leftmost_breaks(Rules(rules.images[0]), classes(rules)) == []
+    assert reported_starts(rules, literal) == {(19, 4): 5, (19, 7): 0}
+    for data in [literal, b"##" + literal, literal[:3] + literal, bytes(range(0xC0, 0xD4)) + literal, b"CATAT"]:
+        assert reported_starts(rules, data) == earliest_starts(rules, data)
+
+
 # records and bounds
 def test_record_and_trailer_fields():
     word = record_word(5, 1, 0x1FF, 0x123456, 0xABCDEF)
@@ -215,6 +288,14 @@ def test_write_to_the_loaded_image_clears_the_valid_bit():
     assert tile.status() & 0x6 == 0x6
     tile.write_memory(4, 128 + 3, 0)
     assert tile.status() & 0x2 == 0
+
+
+def test_core_reset_clears_the_valid_bit_and_the_image():
+    tile = Tile(0)
+    tile.document(b"", 1)
+    assert tile.status() & 0x6 == 0x6
+    tile.core_reset()
+    assert tile.status() & 0x6 == 0
 
 
 def test_ring_registers_and_errors():
@@ -385,12 +466,35 @@ def test_register_bytes_are_free_in_the_match_rules_and_texts():
 
 
 # generated files
-def test_cases_are_up_to_date(tmp_path):
-    gen_cases.build(tmp_path)
+@pytest.fixture(scope="module")
+def generated(tmp_path_factory):
+    directory = tmp_path_factory.mktemp("cases")
+    return directory, gen_cases.build(directory)
+
+
+def test_cases_are_up_to_date(generated):
+    directory, _ = generated
     committed = ROOT / "tests" / "cases"
-    names = sorted(path.name for path in tmp_path.glob("*.hex"))
+    names = sorted(path.name for path in directory.glob("*.hex"))
     assert names == sorted(path.name for path in committed.glob("*.hex"))
     for name in names:
-        assert (tmp_path / name).read_text() == (committed / name).read_text(), f"{name} is stale: run model/gen_cases.py"
+        assert (directory / name).read_text() == (committed / name).read_text(), f"{name} is stale: run model/gen_cases.py"
     runs = [line for line in (ROOT / "tb" / "bench_runs.txt").read_text().splitlines() if line and line[0] != "#"]
     assert sorted(runs) == sorted(f"+test={name[:-4]}" for name in names)
+
+
+def test_bench_rule_sets_and_the_leftmost_condition(generated):
+    _, written = generated
+    breaking = []
+    for _, _, rule_sets in written.values():
+        for label, breaks in rule_sets:
+            engines = sorted({engine for engine, _ in breaks})
+            print(f"{label}: " + (f"breaks the leftmost condition in engines {engines}" if engines else "meets it"))
+            if engines:
+                breaking.append((label, engines))
+    assert breaking == [("match tile 0 image 0", [1, 7]),
+                        ("match tile 0 image 1", list(range(ENGINES))),
+                        ("images tiles 0,1,2,3,4,5 image 0", list(range(ENGINES))),
+                        ("images tile 3 image 0", list(range(ENGINES))),
+                        ("images tile 4 image 0", list(range(ENGINES))),
+                        ("images tile 5 image 0", list(range(ENGINES)))]
