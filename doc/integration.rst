@@ -149,7 +149,7 @@ Scan
 
 Scan shift runs at 100 MHz with ``scan_en`` high. Chains 0 to 14 are on
 ``clk`` and chain 15 on ``ring_clk``. Chain ``k`` runs from ``scan_in[k]``
-through the top's own segment and tiles 0 to 5 to ``scan_out[k]``. Hold
+through tiles 0 to 5 and then the top's own segment to ``scan_out[k]``. Hold
 ``scan_en`` low in functional use and in BIST.
 
 The chains are stitched by location in the layout. The scan flip-flops have

@@ -190,6 +190,23 @@ closed. When that document's end has passed cycle 5 and no engine holds a
 record of it, the arbiter writes its trailer into the reserved entry and
 moves on to the next document. Records carry a one-bit document tag for this.
 
+Start order
+~~~~~~~~~~~
+
+Each engine ranks its eight start-offset registers in an 8 x 8
+earlier-activation matrix of 28 bits, by the cycle in which each last took a
+new value. A register loaded by a start takes the current offset, so for
+starts this order is the order of their offsets. A handed-over start brings an
+older offset into the engine but ranks by the cycle of the handover. A
+tile-wide order over all 64 registers would rank it by its offset, but takes
+2,016 bits and a 16-way row copy per register, so the design keeps the
+per-engine matrix. Every record is then the leftmost match only when the rule
+compiler keeps handed-over starts out of the ranking. In each engine, the
+accepting states that one byte value can activate must use one register, or
+none that takes handed-over values, and the predecessors in other engines that
+one byte value can activate must use one register of one engine. The interface
+page gives the exact terms.
+
 Image loading
 ~~~~~~~~~~~~~
 
@@ -363,8 +380,9 @@ Scan and BIST
 
 Full scan uses 16 chains. Chains 0 to 14 hold ``clk`` flip-flops and chain 15
 holds ``ring_clk`` flip-flops, so no chain mixes clocks. Chain ``k`` runs from
-``scan_in[k]`` through the top's own segment and then through tiles 0 to 5 to
-``scan_out[k]``. No chain ends on a synchronizer's first stage.
+``scan_in[k]`` through tiles 0 to 5 and then through the top's own segment to
+``scan_out[k]``, so that every tile input is driven as in the RTL. No chain
+ends on a synchronizer's first stage.
 
 BIST runs at the core clock, is started by a ring write to ``BIST_CTRL`` and
 reports a fail flag for each SRAM in ``BIST_RESULT``. It must pass on the

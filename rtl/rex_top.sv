@@ -171,7 +171,7 @@ module rex_top (
   );
 
   // Chain the tiles' scan segments from tile 0 to tile 5. The layout puts
-  // the top's own segment ahead of tile 0 and ends each chain on scan_out.
+  // the top's own segment after tile 5 and ends each chain on scan_out.
   assign tile_scan_in[0] = scan_in;
   assign tile_scan_in[TILES-1:1] = tile_scan_out[TILES-2:0];
   assign scan_out = '0;

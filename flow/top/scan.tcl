@@ -108,42 +108,35 @@ proc sweep_dead_cells {} {
     return $removed
 }
 
-# stitch each chain: scan_in port, the top's flip-flops, a buffer, tile 0
-# The flip-flops load SI from the QN of the one before, so the data inverts at each of them. Each
-# region is walked from the chain's port to tile 0's pin.
-set first_tile [$block findInst u_tile0]
+# stitch each chain: scan_in port, tiles 0 to 5, the top's flip-flops, the scan_out port
+# Tile 0's scan inputs stay on the ports and each tile feeds the next, as in the RTL, so only the
+# scan_out ports change. The flip-flops load SI from the QN of the one before, so the data inverts at
+# each of them. Each region is walked from tile 5's pin to the chain's port.
 set last_tile [$block findInst u_tile5]
 set summary [open [file join $stage_dir scan_chains.txt] w]
 set order_file [open [file join $stage_dir scan_order.txt] w]
 puts $summary [format "%-6s %-10s %-10s %-70s %s" chain top_flops length_um first last]
 puts $order_file "# chain position instance"
 for {set chain 0} {$chain < $chains} {incr chain} {
-    set port [$block findBTerm "scan_in\[$chain\]"]
-    set tile_input [$first_tile findITerm "scan_in\[$chain\]"]
-    set walk [scan_order [lindex $regions $chain] [scan_point $port] [scan_point $tile_input]]
+    set port [$block findBTerm "scan_out\[$chain\]"]
+    set tile_output [$last_tile findITerm "scan_out\[$chain\]"]
+    set walk [scan_order [lindex $regions $chain] [scan_point $tile_output] [scan_point $port]]
     set flops [with_second_stages $walk]
 
-    # take tile 0's scan input off the port and give it a net of its own
-    $tile_input disconnect
-    set tile_net [odb::dbNet_create $block "u_tile0_scan_in_$chain"]
-    $tile_input connect $tile_net
-    set buffer [scan_stitch $flops [$port getNet] $tile_net]
-
-    # end the chain on the scan_out port, through the buffer that held it low
-    set out_net [[$block findBTerm "scan_out\[$chain\]"] getNet]
-    set driver [$out_net getFirstOutput]
-    set tile_output [$last_tile findITerm "scan_out\[$chain\]"]
+    # give tile 5's scan output a net, which the RTL leaves open
     set tile_net [$tile_output getNet]
     if {$tile_net eq "NULL"} {
         set tile_net [odb::dbNet_create $block "u_tile5_scan_out_$chain"]
         $tile_output connect $tile_net
     }
+
+    # end the chain on the scan_out port, through the buffer that held it low
+    set out_net [$port getNet]
+    set driver [$out_net getFirstOutput]
     if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
         error "scan: scan_out\[$chain\] is not driven by a buffer"
     }
-    set buffer_input [[$driver getInst] findITerm A]
-    $buffer_input disconnect
-    $buffer_input connect $tile_net
+    scan_stitch $flops $tile_net $out_net
 
     set position 0
     foreach inst $flops {
@@ -153,7 +146,7 @@ for {set chain 0} {$chain < $chains} {incr chain} {
     if {[string match *stage1_q* [$last getName]]} {
         error "scan: chain $chain ends on the synchronizer first stage [scan_name $last]"
     }
-    set length [scan_length $flops [scan_point $port] [scan_point $tile_input]]
+    set length [scan_length $flops [scan_point $tile_output] [scan_point $port]]
     puts $summary [format "%-6d %-10d %-10.0f %-70s %s" $chain [llength $flops] $length \
         [scan_name [lindex $flops 0]] [scan_name $last]]
 }
