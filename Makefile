@@ -57,11 +57,32 @@ RECORD ?=
 TOP_SIGNOFF_VIEWS := -D tile_views=$(TILE_VIEWS) -D tile_gds=$(TILE)/finish/rex_tile.gds \
 	-D tile_report=$(SIGNOFF_OUT)/rex_tile/report.json
 
+# The tile's sign-off runs beside the top's layout and the checks of its final netlists; the top's
+# sign-off, whose drc needs most of the memory, then runs alone, and the own checks close.
+SIGNOFF_TILE_CPUS ?= 8-11
+SIGNOFF_TOP_CPUS ?= 0-7
+SIGNOFF_TOP_THREADS ?= 8
+
 signoff:
-	$(MAKE) tile-all top-all
-	$(SIGNOFF_RUN) signoff/rex_tile.toml $(RECORD) --out $(SIGNOFF_OUT)/rex_tile
-	$(SIGNOFF_RUN) $(TOP_SIGNOFF_VIEWS) signoff/rex_top.toml $(RECORD) --out $(SIGNOFF_OUT)/rex_top
-	$(MAKE) own-checks scan-sim gate-bench
+	$(MAKE) tile-all
+	$(MAKE) -j2 signoff-tile signoff-top-layout
+	taskset -c $(SIGNOFF_TOP_CPUS) signoff run -D build=$(BUILD) -j $(SIGNOFF_TOP_THREADS) $(TOP_SIGNOFF_VIEWS) \
+		signoff/rex_top.toml $(RECORD) --out $(SIGNOFF_OUT)/rex_top
+	$(MAKE) own-checks CHECK_CPUS=0-3
+
+signoff-tile:
+	taskset -c $(SIGNOFF_TILE_CPUS) signoff run -D build=$(BUILD) -j $(THREADS) signoff/rex_tile.toml $(RECORD) \
+		--out $(SIGNOFF_OUT)/rex_tile
+
+signoff-top-layout:
+	$(MAKE) -j1 top-all CPUS=0-3 TOP_CPUS=0-3
+	@status=0; \
+	$(MAKE) -j1 $(FLAT_REPORT) CHECK_CPUS=0-3 & flat=$$!; \
+	$(MAKE) -j1 scan-sim SCAN_CPUS=12-14 & scan=$$!; \
+	$(MAKE) -j1 gate-bench SCAN_CPUS=4-7 || status=1; \
+	wait $$flat || status=1; \
+	wait $$scan || status=1; \
+	exit $$status
 
 # the top's feed points in its sign-off configuration, from the power grid stage
 bump-sources: $(TOP)/pdn/rex_top.odb
@@ -79,25 +100,57 @@ route-pictures: $(TILE)/route/rex_tile.odb $(TOP)/route/rex_top.odb
 		$(PIN) openroad -exit flow/top/picture.tcl > $(TOP)/route/picture.log 2>&1
 	@ls $(TILE)/route/rex_tile*.png $(TOP)/route/rex_top*.png
 
-# continuous integration, one step after the other, each timed
-# Both levels are laid out through detailed routing and their hand-off views. The checks and
-# simulations run on the cores of the tile flow, since the machine may have no others.
-CI_STEPS := model-test bench-signoff-tile bench-signoff-top tile route-check-tile route-check-selftest \
-	tile-check-selftest tile-handoff tile-early top bump-sources-check top-handoff route-check-top top-early equivalence \
-	own-check-utilization own-check-channels own-check-slvt scan-shift-tile scan-shift-top gate-bench gate-bench-selftest
-CI_PINS := SCAN_CPUS=$(CPUS) CHECK_CPUS=$(CPUS)
+# continuous integration in four lanes, each pinned to its own cores
+# A step waits for the steps whose results it reads and for the step before it in its lane. The
+# layout lane builds both levels, the function lane runs the sign-off's bench, coverage and mutants
+# beside it, and the two check lanes take each level once it is built. Each step runs alone in its
+# sub-make, at the thread count that it has on its own, so the layouts equal a sequential run.
+CI_LANE_layout := tile tile-handoff top top-handoff route-check-top equivalence-top \
+	own-check-utilization own-check-channels own-check-slvt
+CI_LANE_function := model-test bench-signoff-tile bench-signoff-top route-check-selftest
+CI_LANE_check := route-check-tile tile-check-selftest equivalence-tile scan-shift-tile bump-sources-check \
+	top-early scan-shift-top
+CI_LANE_simulation := tile-early gate-bench gate-bench-selftest
+CI_LANES := layout function check simulation
+CI_CPUS_layout := 0-3
+CI_CPUS_function := 4-7
+CI_CPUS_check := 8-11
+CI_CPUS_simulation := 12-14
+CI_STEPS := $(foreach lane,$(CI_LANES),$(CI_LANE_$(lane)))
+CI_DIR := $(BUILD)/ci
+
+# order each lane, then add the steps that wait for a level
+ci_lane_of = $(firstword $(foreach lane,$(CI_LANES),$(if $(filter $(1),$(CI_LANE_$(lane))),$(lane))))
+define ci_chain
+$(CI_DIR)/$(word 2,$(1)).passed: $(CI_DIR)/$(word 1,$(1)).passed
+$(if $(word 3,$(1)),$(call ci_chain,$(wordlist 2,$(words $(1)),$(1))))
+endef
+$(foreach lane,$(CI_LANES),$(eval $(call ci_chain,$(CI_LANE_$(lane)))))
+$(foreach step,route-check-tile tile-check-selftest tile-early,$(eval $(CI_DIR)/$(step).passed: $(CI_DIR)/tile.passed))
+$(foreach step,equivalence-tile scan-shift-tile,$(eval $(CI_DIR)/$(step).passed: $(CI_DIR)/tile-handoff.passed))
+$(foreach step,bump-sources-check top-early,$(eval $(CI_DIR)/$(step).passed: $(CI_DIR)/top.passed))
+$(foreach step,scan-shift-top gate-bench,$(eval $(CI_DIR)/$(step).passed: $(CI_DIR)/top-handoff.passed))
+
+# run one step on its lane's cores, keeping its log
+$(CI_DIR)/%.passed:
+	@lane=$(call ci_lane_of,$*); cpus=$(CI_CPUS_$(call ci_lane_of,$*)); \
+	echo "ci: $* started on the $$lane lane, cores $$cpus"; \
+	start=$$(date +%s); \
+	if ! $(MAKE) -j1 --no-print-directory $* CPUS=$$cpus TOP_CPUS=$$cpus SCAN_CPUS=$$cpus CHECK_CPUS=$$cpus \
+			> $(CI_DIR)/$*.log 2>&1; then \
+		tail -40 $(CI_DIR)/$*.log; \
+		echo "ci: $* failed after $$(( $$(date +%s) - start )) s, log in $(CI_DIR)/$*.log"; exit 1; fi; \
+	echo "ci: $* passed in $$(( $$(date +%s) - start )) s" | tee -a $(BUILD)/ci_times.txt; \
+	touch $@
 
 ci:
-	@mkdir -p $(BUILD)
+	@rm -rf $(CI_DIR)
+	@mkdir -p $(CI_DIR)
 	@: > $(BUILD)/ci_times.txt
-	@for step in $(CI_STEPS); do \
-		echo "ci: $$step"; \
-		start=$$(date +%s); \
-		if ! $(MAKE) --no-print-directory $$step $(CI_PINS); then \
-			echo "ci: $$step failed after $$(( $$(date +%s) - start )) s"; exit 1; fi; \
-		echo "ci: $$step passed in $$(( $$(date +%s) - start )) s" | tee -a $(BUILD)/ci_times.txt; \
-	done
-	@echo "ci: all steps passed"
+	@start=$$(date +%s); \
+	if ! $(MAKE) --no-print-directory -j $(words $(CI_LANES)) $(foreach step,$(CI_STEPS),$(CI_DIR)/$(step).passed); then \
+		echo "ci: failed after $$(( $$(date +%s) - start )) s"; exit 1; fi; \
+	echo "ci: all $(words $(CI_STEPS)) steps passed in $$(( $$(date +%s) - start )) s" | tee -a $(BUILD)/ci_times.txt
 
 .PHONY: help model-test test bench-signoff-tile bench-signoff-top route-check-tile route-check-top \
-	route-check-selftest route-pictures bump-sources bump-sources-check signoff ci
+	route-check-selftest route-pictures bump-sources bump-sources-check signoff signoff-tile signoff-top-layout ci
