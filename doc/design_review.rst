@@ -149,7 +149,9 @@ Second set of cases
        next load, on both ``STATUS`` reads after the reset and on tile 4's
        records, which came from image 1. Model test
        ``test_core_reset_clears_the_valid_bit_and_the_image`` checks the
-       model's side.
+       model's side. The same run reads ``BIST_RESULT`` of every tile after
+       its first core reset, which must clear the finished setup BIST's
+       result; it was seen to fail with tile 2's done bit forced high.
    * - S3
      - A per-engine order matrix cannot rank a start handed over from
        another engine against local ones, so the leftmost match can be lost.

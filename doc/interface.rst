@@ -51,7 +51,8 @@ A core reset alone (``rst_n`` low, ``ring_rst_n`` high) has this effect:
 * The ring keeps running. ``ring_in_ready`` is low while the core is in reset.
   A memory command or BIST start that is already waiting for the core is
   carried out after the core leaves reset, and then answered.
-* A BIST run in progress is abandoned. Its result reads as not done.
+* A BIST run in progress is abandoned, and ``BIST_RESULT`` is cleared, so
+  that it reads as not done with no fail flag, after a finished run too.
 
 A ring reset alone (``ring_rst_n`` low, ``rst_n`` high) has this effect:
 
@@ -464,7 +465,7 @@ Each tile's ring node has these registers:
      - R
      - 0
      - Bits 5:0 fail flags (class SRAM 0 to 3, image store, queue), bit 8
-       done. Cleared by a BIST start.
+       done. Cleared by a BIST start and by core reset.
    * - 0x10 to 0x17
      - ``MEM_DATA0`` to ``MEM_DATA7``
      - RW

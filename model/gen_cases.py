@@ -912,6 +912,8 @@ def reset():
     p.ring_wait()
     p.wait()
     for tile in range(TILES):
+        p.ring(tile, False, REG_BIST_RESULT, comment=f"tile {tile} BIST result cleared by the core reset")
+    for tile in range(TILES):
         p.doc(tile, 0, raw(traffic))
     p.wait()
 
@@ -939,17 +941,17 @@ def reset():
     p.doc(4, 1, raw(traffic))
     p.wait()
     for tile in (3, 4):
-        p.ring(tile, False, REG_STATUS, mask=0x07, comment=f"tile {tile} holds its image")
+        p.ring(tile, False, REG_STATUS, comment=f"tile {tile} holds its image")
     p.reset_begin(RESET_CORE)
     p.top.core_reset()
     p.reset_end(RESET_CORE, core_cycles=20)
     for tile in (3, 4):
-        p.ring(tile, False, REG_STATUS, mask=0x07, comment=f"tile {tile} has no image after the reset")
+        p.ring(tile, False, REG_STATUS, comment=f"tile {tile} has no image after the reset")
     p.doc(3, 0, raw(traffic))
     p.doc(4, 0, raw(traffic))
     p.wait()
     for tile in (3, 4):
-        p.ring(tile, False, REG_STATUS, mask=0x07, comment=f"tile {tile} loaded image 0 again")
+        p.ring(tile, False, REG_STATUS, comment=f"tile {tile} loaded image 0 again")
 
     p.note("ring at minimum")
     p.reset_begin(RESET_RING)

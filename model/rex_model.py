@@ -426,6 +426,8 @@ class Tile:
     def core_reset(self):
         self.loaded_valid = False
         self.loaded_image = 0
+        self.bist_done = False
+        self.bist_fail = 0
 
     def configs(self, image):
         words = self.image_store[image * IMAGE_WORDS:(image + 1) * IMAGE_WORDS]

@@ -9,7 +9,7 @@ sys.path.insert(0, str(ROOT / "model"))
 
 import gen_cases  # noqa: E402
 import rex_dense  # noqa: E402
-from rex_model import (ACCEPT, DRIVE, ENGINE_STATES, ENGINES, GLOBAL_SELECT, LISTEN, REG_MEM_ADDR,  # noqa: E402
+from rex_model import (ACCEPT, DRIVE, ENGINE_STATES, ENGINES, GLOBAL_SELECT, LISTEN, REG_BIST_RESULT, REG_MEM_ADDR,  # noqa: E402
                        REG_MEM_CMD, REG_MEM_DATA0, REG_MEM_SEL, REG_STATUS, REGISTER_SHIFT, RING_ERROR, START, STATES,
                        Rules, Tile, Top, beats, burst_drop_safe, decode_record, decode_trailer, leftmost_breaks,
                        lower_drop_bound, record_word, ring_header, scan, trailer_word, xorshift_fill, zero_drop_safe)
@@ -296,6 +296,17 @@ def test_core_reset_clears_the_valid_bit_and_the_image():
     assert tile.status() & 0x6 == 0x6
     tile.core_reset()
     assert tile.status() & 0x6 == 0
+
+
+def test_core_reset_clears_the_bist_result():
+    top = Top()
+    tile = top.tiles[2]
+    tile.bist_done = True
+    tile.bist_fail = 0x21
+    assert top.ring(ring_header(2, False, REG_BIST_RESULT), 0)[1] == 0x121
+    top.core_reset()
+    assert top.ring(ring_header(2, False, REG_BIST_RESULT), 0)[1] == 0
+    assert tile.status() & 0x10 == 0
 
 
 def test_ring_registers_and_errors():
