@@ -80,7 +80,7 @@ Findings on the plan
      - serious
      - 2.0% for the top and 0.4% for a tile at virus power.
      - sign-off's ``ir`` item at both levels: the tile 0.22%; the top
-       1.79% (VDD) and 1.57% (VSS) on 384 feed points at the real bump
+       1.79% (VDD) and 1.56% (VSS) on 384 feed points at the real bump
        sites, and own check ``own-check-ir`` for 1.25 times virus power
    * - R9
      - More than 8 engines cannot be built with 36 SRAMs.

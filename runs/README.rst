@@ -229,6 +229,46 @@ the cause, the fix and the figures before and after.
      - 0 judged markers (258 rules)
      - IR 1.79% VDD, 1.57% VSS
      - ``top_closure.rst``, ``signoff/rex_top.txt``
+   * - top with each chain's own segment behind tile 5 (``8f772b7``)
+     - top
+     - detailed routing and views; sign-off ``--only equiv,rtl``
+     - +50.1 (flow)
+     - 0
+     - +9.6 (FF, flow)
+     - 0
+     - not run
+     - ``equiv`` and ``rtl`` 6 of 6 each
+     - ``signoff_closure.rst``
+   * - top with an OVERLAP outline of the tile (one trial)
+     - top
+     - floorplan, stopped (ODB-9100)
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - ``placement`` and ``macros`` overlaps unchanged
+     - ``signoff_closure.rst``
+   * - ``make signoff`` from a fresh clone of ``61cd17c``, tile
+     - tile
+     - sign-off, whole run, ``SIGNOFF PASS``
+     - +25.8
+     - 0
+     - +7.1 (FF)
+     - 0
+     - 0 judged markers (258 rules)
+     - 72,652 cells, IR 0.22% VDD, 0.22% VSS
+     - ``signoff_closure.rst``, ``signoff/rex_tile.txt``
+   * - ``make signoff`` from a fresh clone of ``61cd17c``, top
+     - top
+     - sign-off, whole run, ``SIGNOFF OPEN`` (two ``tool:`` rows)
+     - +56.3
+     - 0
+     - +6.7 (FF)
+     - 0
+     - 0 judged markers (258 rules)
+     - IR 1.79% VDD, 1.56% VSS
+     - ``signoff_closure.rst``, ``signoff/rex_top.txt``
 
 The tile-routed row is the tile back end's run of the commit that added the
 clock tree and routing stages. Hold before a clock tree is only indicative.
