@@ -184,9 +184,12 @@ the layout lane took 988 s to ``top-handoff`` and the check lane's
    * - CI of ``523316f``, one step at a time
      - 22
      - 3,378 s
-   * - rehearsal of ``61cd17c``, four lanes
+   * - rehearsal of ``61cd17c``, four lanes, beside the tile's sign-off
      - 23 (``equivalence`` in two)
      - 1,339 s
+   * - rehearsal of ``4bafbde``, four lanes, alone on the machine
+     - 23
+     - 1,203 s
 
 Clean sign-off
 --------------
