@@ -20,6 +20,7 @@ help:
 	@echo "make tile-all  tile through its hand-off views"
 	@echo "make top       top through placement, on the tile's routed views"
 	@echo "make top-all   top through its hand-off views"
+	@echo "make handoff   both levels' hand-off views in build/handoff/, with a manifest each"
 	@echo "make ci        what continuous integration runs, from a clean build folder"
 	@echo "make signoff   every level from its sources, the whole sign-off and the own checks"
 	@echo "Give BUILD=FOLDER to build elsewhere than build/."
@@ -83,6 +84,24 @@ signoff-top-layout:
 	wait $$flat || status=1; \
 	wait $$scan || status=1; \
 	exit $$status
+
+# both levels' hand-off views in one folder, copied by content with a manifest each
+HANDOFF_DIR := $(BUILD)/handoff
+HANDOFF_CORNERS := slow typical fast
+handoff_constraints = $(foreach mode,func bist shift,constraints/$(1)_$(mode).sdc) constraints/$(1)_common.tcl
+handoff_sdc = $(foreach file,$(call handoff_constraints,$(1)),$(file)=$(file))
+TILE_HANDOFF := $(TILE)/finish/rex_tile.gds $(TILE)/views/rex_tile.lef \
+	$(foreach corner,$(HANDOFF_CORNERS),$(TILE)/views/rex_tile_$(corner).lib $(TILE)/views/rex_tile_$(corner).spef) \
+	$(TILE)/finish/rex_tile.v $(TILE)/finish/rex_tile.def $(TILE)/finish/rex_tile.odb \
+	$(TILE)/views/scan_order.txt $(TILE)/views/scan_chains.txt $(call handoff_sdc,rex_tile)
+TOP_HANDOFF := $(TOP)/finish/rex_top.gds $(TOP)/views/rex_top.lef \
+	$(foreach corner,$(HANDOFF_CORNERS),$(TOP)/views/rex_top_$(corner).lib $(TOP)/finish/rex_top_$(corner).spef) \
+	$(TOP)/finish/rex_top.v $(TOP)/finish/rex_top.def $(TOP)/finish/rex_top.odb \
+	$(TOP)/scan/scan_order.txt $(TOP)/scan/scan_chains.txt $(call handoff_sdc,rex_top)
+
+handoff: tile-handoff top-handoff
+	python3 scripts/handoff.py --level rex_tile --dest $(HANDOFF_DIR)/rex_tile $(TILE_HANDOFF)
+	python3 scripts/handoff.py --level rex_top --dest $(HANDOFF_DIR)/rex_top $(TOP_HANDOFF)
 
 # the top's feed points in its sign-off configuration, from the power grid stage
 bump-sources: $(TOP)/pdn/rex_top.odb
@@ -153,4 +172,4 @@ ci:
 	echo "ci: all $(words $(CI_STEPS)) steps passed in $$(( $$(date +%s) - start )) s" | tee -a $(BUILD)/ci_times.txt
 
 .PHONY: help model-test test bench-signoff-tile bench-signoff-top route-check-tile route-check-top \
-	route-check-selftest route-pictures bump-sources bump-sources-check signoff signoff-tile signoff-top-layout ci
+	route-check-selftest route-pictures handoff bump-sources bump-sources-check signoff signoff-tile signoff-top-layout ci
