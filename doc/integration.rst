@@ -85,37 +85,118 @@ All configuration goes through the ring. A typical start-up is:
 A memory access waits until the tile's open document has ended. A command to
 all tiles waits for every tile, so program a busy block one tile at a time.
 
-Physical views
+Hand-off views
 --------------
+
+``make handoff`` builds both levels from the sources and collects their
+views in ``build/handoff/rex_tile`` and ``build/handoff/rex_top``. Each folder
+holds a ``MANIFEST.txt`` with the SHA-256, size and source of every file. A
+view is copied only when its content differs from the manifest, and every
+layout stage, the views included, runs again only when the content of its
+inputs changes, not their dates. The run record "Hand-off views" shows both.
 
 .. list-table::
    :header-rows: 1
 
    * - View
+     - Files
      - Made by
-   * - GDS, LEF abstract, netlist, SPEF for each corner, SDC for each mode
-     - the layout flow of each level (``make tile-handoff``,
-       ``make top-handoff``), collected in ``views/`` of the level
-   * - Liberty for the slow, typical and fast corners
-     - one timing session a corner, from the constraints without driving
-       cells
-   * - SDC by mode (``func``, ``bist``, ``shift``) for sign-off
-     - ``constraints/``
+     - Rests on
+   * - GDS
+     - ``LEVEL.gds``
+     - the finish stage, which merges the cells' GDS into the routed layout
+       (``make tile-finish``, ``make top-finish``)
+     - memory cells that hold only their LEF pins (see below); the top's GDS
+       holds the tile's
+   * - LEF abstract
+     - ``LEVEL.lef``
+     - the abstract stage on the finished database (``make tile-views``,
+       ``make top-handoff``)
+     - the layout as finished; the tile's notch is left free of obstructions
+   * - Liberty, slow, typical and fast
+     - ``LEVEL_slow.lib``, ``LEVEL_typical.lib``, ``LEVEL_fast.lib``
+     - a timing model of the functional mode, written in one timing session
+       for each corner, on extracted parasitics
+     - constraints without the ports' driving cell, so the chip counts its
+       own driver; memories with a typical view only (see below); the top's
+       views rest on the tile's
+   * - Netlist
+     - ``LEVEL.v``
+     - the finish stage
+     - fill, tap and decap cells included; ``rex_top`` instantiates
+       ``rex_tile``, so simulate and trace it with the tile's netlist
+   * - SPEF, slow, typical and fast
+     - ``LEVEL_slow.spef`` and so on
+     - extraction of the finished layout (the top's in its finish stage, the
+       tile's in each view's session)
+     - the kit's one set of extraction rules, so the three files of the top
+       are equal and the tile's differ only in rounding
+   * - SDC by mode
+     - ``constraints/LEVEL_func.sdc``, ``_bist.sdc``, ``_shift.sdc`` and
+       ``LEVEL_common.tcl``
+     - the project's constraints, copied as they are
+     - read them from the level's hand-off folder, because each mode sources
+       ``constraints/LEVEL_common.tcl``
+   * - Database
+     - ``LEVEL.odb`` and ``LEVEL.def``
+     - the finish stage
+     - the router's database, for ECOs in the router; OpenROAD and the
+       sign-off read the DEF
+   * - Scan order
+     - ``scan_order.txt``, ``scan_chains.txt``
+     - the scan stage of each level
+     - the chains as stitched in the layout
 
-The tile is an L. Its abstract keeps the notch (the south-east quadrant of its
-bounding box) free of obstructions, because the top places the hub of each
-column in the two notches that face the spine. The tile's supply pins are its
-M6 straps, which cross the whole L, SRAMs included, and the top joins them
-from M7. The block's supply pins are its M9 straps, fed from bumps on a 50 um
-pitch that alternate VDD and VSS. Signals use M1 to M7 and M8 and M9 carry
-power only.
+Using the views
+---------------
+
+The block is a rectangle of 610.848 x 408.24 um. Its signal pins are on M4
+and M5, on three edges:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Pins
+   * - west
+     - ``clk``, ``rst_n``, ``s_axis_*``, ``s_axis_credit``, ``scan_en``,
+       ``scan_in``
+   * - east
+     - ``m_axis_*``, ``scan_out``
+   * - north
+     - ``ring_clk``, ``ring_rst_n``, ``ring_in_*``, ``ring_out_*``
+
+The block's supply pins are 24 VDD and 24 VSS straps on M9. Feed them from
+bumps on a 50 um pitch that alternate VDD and VSS, as the block was analysed
+with 192 feed points for each rail. Signals use M1 to M7, and M8 and M9
+carry power only.
+
+Inside the block the six tiles are placed R0 in the north row and MX in the
+south row, so every notch faces the spine. The tile is an L inside a
+bounding box of 194.4 x 194.4 um, and its notch is the south-east quadrant
+of that box in the tile's own orientation. All tile pins sit on the two
+edges of the notch, and its abstract keeps the notch free of obstructions,
+because the top places the hub of each column in the two notches that face
+the spine. The LEF gives the bounding box as the size. The kit's technology
+LEF has no OVERLAP layer, so the L is given by the obstructions alone. The
+tile's supply pins are its M6 straps (36 for each rail), which cross the
+whole L, memories included, and the top joins them from M7.
 
 The memories (``fakeram_256x128``, ``fakeram_256x64`` and
 ``fakeregfile_128x64``) have no layout here. In the tile's GDS each memory
 cell holds only its LEF pins on M4, the supply pins drawn 0.1 um short of
 each end, so that the wires and via pads landing on them are checked and
-traced; replace these cells with the memories' own layouts, under the same
-names, when the chip is assembled.
+traced. Replace these cells with the memories' own layouts, under the same
+names, when the chip is assembled. Their Liberty views are typical only, so
+the tile's constraints derate them, and the figures for power and IR drop
+use the specification's power for each memory.
+
+The block's own Liberty views count clock latency inside the block and its
+port budgets from the mean arrival of the clock at the port registers. The
+scan chains' order is in the top's ``scan_order.txt``, and each chain runs
+from ``scan_in[k]`` through tiles 0 to 5 and the top's segment to
+``scan_out[k]``. The resets' minimum lengths are given in Clocks and resets
+above.
 
 RTL freeze
 ----------

@@ -269,6 +269,16 @@ the cause, the fix and the figures before and after.
      - 0 judged markers (258 rules)
      - IR 1.79% VDD, 1.56% VSS
      - ``signoff_closure.rst``, ``signoff/rex_top.txt``
+   * - ``make handoff`` with changed and touched inputs, both levels
+     - both
+     - hand-off views
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - views rebuilt on content only, 34 views in the manifests
+     - ``handoff.rst``
 
 The tile-routed row is the tile back end's run of the commit that added the
 clock tree and routing stages. Hold before a clock tree is only indicative.
