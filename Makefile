@@ -70,6 +70,7 @@ signoff:
 	taskset -c $(SIGNOFF_TOP_CPUS) signoff run -D build=$(BUILD) -j $(SIGNOFF_TOP_THREADS) $(TOP_SIGNOFF_VIEWS) \
 		signoff/rex_top.toml $(RECORD) --out $(SIGNOFF_OUT)/rex_top
 	$(MAKE) own-checks CHECK_CPUS=0-3
+	$(MAKE) handoff
 
 signoff-tile:
 	taskset -c $(SIGNOFF_TILE_CPUS) signoff run -D build=$(BUILD) -j $(THREADS) signoff/rex_tile.toml $(RECORD) \
@@ -124,7 +125,7 @@ route-pictures: $(TILE)/route/rex_tile.odb $(TOP)/route/rex_top.odb
 # layout lane builds both levels, the function lane runs the sign-off's bench, coverage and mutants
 # beside it, and the two check lanes take each level once it is built. Each step runs alone in its
 # sub-make, at the thread count that it has on its own, so the layouts equal a sequential run.
-CI_LANE_layout := tile tile-handoff top top-handoff route-check-top equivalence-top \
+CI_LANE_layout := tile tile-handoff top top-handoff handoff route-check-top equivalence-top \
 	own-check-utilization own-check-channels own-check-slvt
 CI_LANE_function := model-test bench-signoff-tile bench-signoff-top route-check-selftest
 CI_LANE_check := route-check-tile tile-check-selftest equivalence-tile scan-shift-tile bump-sources-check \
