@@ -111,6 +111,10 @@ bump-sources: $(TOP)/pdn/rex_top.odb
 bump-sources-check: $(TOP)/pdn/rex_top.odb
 	python3 scripts/bump_sources.py --bumps $(TOP)/pdn/bumps.txt --config signoff/rex_top.toml --check
 
+# drop maps of both levels and rails, from the sign-off results in the build folder
+ir-maps:
+	python3 scripts/ir_maps.py --signoff $(SIGNOFF_OUT) --out doc/images
+
 # pictures of both routed levels, as the documents show them
 route-pictures: $(TILE)/route/rex_tile.odb $(TOP)/route/rex_top.odb
 	PICTURE_DEF=$(TILE)/route/rex_tile.def PICTURE_PNG=$(abspath $(TILE)/route/rex_tile.png) QT_QPA_PLATFORM=offscreen \
@@ -173,4 +177,4 @@ ci:
 	echo "ci: all $(words $(CI_STEPS)) steps passed in $$(( $$(date +%s) - start )) s" | tee -a $(BUILD)/ci_times.txt
 
 .PHONY: help model-test test bench-signoff-tile bench-signoff-top route-check-tile route-check-top \
-	route-check-selftest route-pictures handoff bump-sources bump-sources-check signoff signoff-tile signoff-top-layout ci
+	route-check-selftest route-pictures ir-maps handoff bump-sources bump-sources-check signoff signoff-tile signoff-top-layout ci

@@ -279,6 +279,16 @@ the cause, the fix and the figures before and after.
      - not run
      - views rebuilt on content only, 34 views in the manifests
      - ``handoff.rst``
+   * - virus power and static drop of the clean run of ``61cd17c``, with drop maps
+     - both
+     - sign-off ``power`` and ``ir`` results, ``own-check-ir``
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 52.95 mW a tile, 328.6 mW in all; 2.51% VDD and 2.22% VSS at 1.25 times
+     - ``virus_ir.rst``
 
 The tile-routed row is the tile back end's run of the commit that added the
 clock tree and routing stages. Hold before a clock tree is only indicative.
