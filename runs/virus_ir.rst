@@ -320,8 +320,9 @@ Estimates
   although its ``ce_in`` stays low in the window.
 * The top takes each tile as a fixed 53.0 mW, set by hand from the tile's
   sign-off, and the solver places that current by its own model of the
-  tile rather than by the tile's activity. Nothing checks the figure
-  against the tile's report when the tile changes.
+  tile rather than by the tile's activity. ``own-check-ir`` fails when
+  the tile's report gives more power than this figure (its self-test
+  plants a tile of 54.0 mW and sees it fail).
 * The activity comes from a run without cell delays, so glitch power is
   left out at both levels.
 * The drop is static with ideal supplies at the feed points, so bump,

@@ -52,15 +52,31 @@ def read_drops(path, label, say):
     return drops
 
 
-def check(tile_report, top_report, tile_share, top_share, quiet=False):
+def read_tile_power(path):
+    with open(path) as handle:
+        power = json.load(handle).get("figures", {}).get("power_mw")
+    if power is None:
+        raise ValueError(f"{path}: no power_mw figure")
+    return float(power)
+
+
+def check(tile_report, top_report, tile_share, top_share, tile_macro_mw, quiet=False):
     say = (lambda *words: None) if quiet else print
     try:
         tile = read_drops(tile_report, "tile", say)
         top = read_drops(top_report, "top", say)
+        tile_power = read_tile_power(tile_report)
     except (ValueError, json.JSONDecodeError) as error:
         say(f"check_ir_budget: FAIL, {error}")
         return ["input"]
     failed = []
+
+    # The top counts each tile at a power typed into its configuration, which must cover the tile's own run.
+    covered = tile_macro_mw >= tile_power
+    say(f"check_ir_budget: the top counts each tile at {tile_macro_mw:g} mW, the tile's run drew {tile_power:.2f} mW"
+        f"{'' if covered else ', so the top is judged below the tile power'}")
+    if not covered:
+        failed.append("tile power")
     say(f"check_ir_budget: {'rail':5} {'tile %':>7} {'top %':>7} {'x1.25 %':>8}  limits {tile_share:g}, "
         f"{top_share:g} and {TOTAL_LIMIT_PCT:g}")
     for rail in RAILS:
@@ -80,13 +96,13 @@ def check(tile_report, top_report, tile_share, top_share, quiet=False):
     return failed
 
 
-def self_test(tile_share, top_share):
+def self_test(tile_share, top_share, tile_macro_mw):
     # Write reports that meet the budget, then spoil each in one way.
     def report(vdd, vss):
         return {"checks": {"ir": {"status": "pass", "items": [
             {"name": "drop/VDD", "status": "pass", "text": f"{vdd:.3f} % (at most 1), 5 mV at u_x (1, 1)"},
             {"name": "drop/VSS", "status": "pass", "text": f"{vss:.3f} % (at most 1), 5 mV at u_x (1, 1)"}]}},
-            "figures": {"ir_drop_pct": max(vdd, vss)}}
+            "figures": {"ir_drop_pct": max(vdd, vss), "power_mw": tile_macro_mw - 0.05}}
 
     good_tile, good_top = report(0.3, 0.25), report(1.8, 1.7)
     no_vss = copy.deepcopy(good_top)
@@ -95,6 +111,10 @@ def self_test(tile_share, top_share):
     garbled["checks"]["ir"]["items"][0]["text"] = "no answer"
     no_ir = copy.deepcopy(good_top)
     del no_ir["checks"]["ir"]
+    hungry_tile = copy.deepcopy(good_tile)
+    hungry_tile["figures"]["power_mw"] = tile_macro_mw + 1.0
+    no_power = copy.deepcopy(good_tile)
+    del no_power["figures"]["power_mw"]
     cases = [
         ("reports within the budget", good_tile, good_top, None),
         ("tile over its share", report(0.5, 0.25), good_top, "VDD tile share"),
@@ -104,6 +124,8 @@ def self_test(tile_share, top_share):
         ("no VSS item", good_tile, no_vss, "input"),
         ("drop that can't be read", garbled, good_top, "input"),
         ("ir not run", good_tile, no_ir, "input"),
+        ("tile drawing more than the top counts", hungry_tile, good_top, "tile power"),
+        ("tile power missing", no_power, good_top, "input"),
     ]
     missed = 0
     with tempfile.TemporaryDirectory() as folder:
@@ -117,7 +139,7 @@ def self_test(tile_share, top_share):
                     with open(path, "w") as handle:
                         json.dump(content, handle)
                 paths.append(path)
-            failed = check(*paths, tile_share, top_share, quiet=True)
+            failed = check(*paths, tile_share, top_share, tile_macro_mw, quiet=True)
             good = not failed if expected is None else expected in failed
             missed += not good
             print(f"check_ir_budget: self-test, {label}: {'as expected' if good else 'WRONG'} "
@@ -133,18 +155,24 @@ def main():
     parser.add_argument("--top-report", help="the top's sign-off report.json")
     parser.add_argument("--tile-limits", required=True, help="the tile's locked limits, for its share")
     parser.add_argument("--top-limits", required=True, help="the top's locked limits, for its share")
+    parser.add_argument("--top-config", required=True, help="the top's configuration, for the power it gives a tile")
     parser.add_argument("--self-test", action="store_true", help="run on planted reports and see each fault fail")
     args = parser.parse_args()
 
     tile_share, top_share = read_limit(args.tile_limits), read_limit(args.top_limits)
     print(f"check_ir_budget: shares at virus power {tile_share:g}% tile and {top_share:g}% top, "
           f"from {args.tile_limits} and {args.top_limits}")
+    with open(args.top_config, "rb") as handle:
+        tile_macro_mw = tomllib.load(handle).get("power", {}).get("macro_mw", {}).get("rex_tile")
+    if tile_macro_mw is None:
+        print(f"check_ir_budget: FAIL, {args.top_config} gives no power.macro_mw for rex_tile")
+        return 1
     if args.self_test:
-        return self_test(tile_share, top_share)
+        return self_test(tile_share, top_share, float(tile_macro_mw))
     if not args.tile_report or not args.top_report:
         print("check_ir_budget: FAIL, give both --tile-report and --top-report")
         return 1
-    return 1 if check(args.tile_report, args.top_report, tile_share, top_share) else 0
+    return 1 if check(args.tile_report, args.top_report, tile_share, top_share, float(tile_macro_mw)) else 0
 
 
 if __name__ == "__main__":

@@ -65,7 +65,7 @@ own-check-clock-slew:
 own-check-ir:
 	python3 scripts/check_ir_budget.py --tile-report $(CHECK_TILE_SIGNOFF)/report.json \
 		--top-report $(CHECK_TOP_SIGNOFF)/report.json \
-		--tile-limits signoff/rex_tile.limits.toml --top-limits signoff/rex_top.limits.toml
+		--tile-limits signoff/rex_tile.limits.toml --top-limits signoff/rex_top.limits.toml --top-config signoff/rex_top.toml
 
 # judge flat timing and the clock skew across the tile boundary
 own-check-flat: $(FLAT_REPORT)
@@ -92,7 +92,7 @@ own-checks:
 # run each check on planted faults
 own-checks-selftest:
 	python3 scripts/check_ir_budget.py --self-test \
-		--tile-limits signoff/rex_tile.limits.toml --top-limits signoff/rex_top.limits.toml
+		--tile-limits signoff/rex_tile.limits.toml --top-limits signoff/rex_top.limits.toml --top-config signoff/rex_top.toml
 	python3 scripts/check_flat_timing.py --self-test
 	python3 scripts/check_port_skew.py --self-test
 	python3 scripts/check_clock_slew.py --self-test
