@@ -34,45 +34,131 @@ each trailer checks that records received plus records dropped equal the
 model's count. That count does not depend on which state or register a
 record names. Every record names state 0 of its engine and its start from
 register 0, because register 0 ranks first among registers loaded in the
-same cycle and state 0 is the lowest state on it. The bound checkers in
-``tb/checks`` watch the FIFOs, the loader, the record path and the output
-hold rule, none of the five properties. The last column gives what the
-activity file of each level (``activity/activity.tcl``) shows for the
-window. It is a reading of this run, not a check that fails.
+same cycle and state 0 is the lowest state on it, so the records cannot show
+the first four properties. Checkers bound into every engine and every class
+SRAM (``tb/checks/rex_virus_checks.sv``) check those four in each cycle of
+the window, in all six tiles. ``virus_window`` sets the testbench bit
+``virus_open`` for the 2,200 cycles that it watches, and the checkers read it
+and the design at the falling clock edge, so they check the same cycles as
+the output check. The second column gives what each property means in the
+RTL and what fails the run. The last column gives what the activity file of
+each level (``activity/activity.tcl``) showed for the window of the clean
+sign-off run, which had no such checkers.
 
 .. list-table::
    :header-rows: 1
 
    * - Property
-     - Checked by the testbench
+     - Checked by the testbench in every window cycle
      - Activity in the window
    * - every class bit asserted
-     - no, since a class bit that stays low outside state 0 of an engine
-       changes no record
+     - the class register ``class_q`` of every engine reads all ones, 512
+       bits a tile
      - all 512 ``class_q`` bits of the engines held at 1
    * - every state active
-     - no, for the same reason
+     - the state register ``active_q`` of every engine reads all ones, 512
+       states a tile
      - all 512 ``active_q`` bits held at 1
    * - every offset register written
-     - register 0 only, through the start offset of each record
+     - each of the eight start-offset registers of every engine loads a
+       value, handed over or started (``load_any`` high), 64 registers a tile
      - bit 0 of all 64 registers (8 an engine) toggles every cycle
    * - every class SRAM read
-     - only that each engine matches, which one read of the all-ones word
-       would also give
+     - each of the four class SRAM macros sees ``ce`` high and ``we`` low
+       at its pins, after the BIST select
      - ``ce_in`` high and ``we_in`` low on all four class SRAMs, address
        bits toggling, ``rd_out`` held at 1
    * - a record on the output every cycle
-     - yes, at the port, where ``virus_window`` fails on any window cycle
+     - at the port, where ``virus_window`` fails on any window cycle
        without ``m_axis_tvalid`` and ``m_axis_tready``
      - ``m_axis_tvalid`` and ``m_axis_tready`` held at 1, each tile's
        ``rec_valid`` at 1
 
+A checker fails the run with ``$error`` in any window cycle where its
+property does not hold, naming the tile, the engine or SRAM and the window
+cycle. When the window closes, each checker prints one line, and it fails
+the run unless every engine or class SRAM of all six tiles checked every
+cycle of the window. A virus run that ends before the window opens or
+closes fails as well. The ten bench runs
+(``REX_BENCH_DIR=/var/cache/rex/h_virus/bench tools/run_bench.sh --jobs 3``,
+which is ``make bench`` with three jobs, on ``14f18f8`` with these checks
+added) all passed, and the virus run printed::
+
+    virus class bits: 2200 cycles checked in 6 tiles (3072 class bits), 0 failures
+    virus active states: 2200 cycles checked in 6 tiles (3072 states), 0 failures
+    virus offset writes: 2200 cycles checked in 6 tiles (384 registers), 0 failures
+    virus class SRAM reads: 2200 cycles checked in 6 tiles (24 class SRAMs), 0 failures
+
+Its window ran from ``virus_start_ns`` 51516 to ``virus_end_ns`` 53516 in
+Verilator, as in the clean run, and from 51520 to 53520 in the simulator.
+In both, every run's log equals that of the same bench without the checks,
+apart from the lines above and the simulator's own report lines.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bench run
+     - Before
+     - After
+   * - ``virus``
+     - pass, 4,206 records and 158,994 dropped, output checked
+     - pass, the same records, all five properties checked
+   * - the other nine runs
+     - pass
+     - pass, same logs
+   * - ten runs in Verilator, three jobs
+     - 28.8 s of runs, 10.7 s wall, after a build of 51 s
+     - 31.3 s of runs, 11.3 s wall, after a build of 50 s
+   * - ten runs in the simulator, three jobs
+     - 90.4 s of runs with their compiles, 31.1 s wall
+     - 108.6 s of runs with their compiles, 38.0 s wall
+
+Self-test
+~~~~~~~~~
+
+``make bench-virus-selftest`` runs the clean virus run and then five
+faulty ones with ``+virus_fault``, and passes only if each faulty run fails
+with its check's error first. ``tb/checks/rex_virus_faults.sv`` forces, from
+window cycle 100 for four cycles, one class bit (tile 1, engine 6, bit 37),
+one state (tile 2, engine 3, state 50), the load of one offset register
+(tile 4, engine 1, register 6) or the chip enable of one class SRAM (tile 5,
+SRAM 2). The fifth run ends the simulation in window cycle 100 to show the
+end check, and a run that never opens the window was not tried. In Verilator (``make bench-virus-selftest
+BUILD=/var/cache/rex/h_virus``, 89 s with a build of 59 s) the first errors
+were::
+
+    [51608000] %Error: rex_virus_checks.sv:79: Assertion failed in rex_tb.dut.u_tile1.gen_engine[6].u_engine.u_checks: virus class bits: tile 1 engine 6 has class_q ffffffdfffffffff in window cycle 100
+    [51608000] %Error: rex_virus_checks.sv:83: Assertion failed in rex_tb.dut.u_tile2.gen_engine[3].u_engine.u_checks: virus active states: tile 2 engine 3 has active_q fffbffffffffffff in window cycle 100
+    [51608000] %Error: rex_virus_checks.sv:88: Assertion failed in rex_tb.dut.u_tile4.gen_engine[1].u_engine.u_checks: virus offset writes: tile 4 engine 1 loads registers 10111111 in window cycle 100
+    [51608000] %Error: rex_virus_checks.sv:131: Assertion failed in rex_tb.dut.u_tile5.gen_class[2].u_sram.u_checks: virus class SRAM reads: tile 5 class SRAM 2 has ce 0 and we 0 in window cycle 100
+    [51607000] %Error: rex_virus_checks.sv:216: Assertion failed in rex_tb.u_virus_window: virus checks: the run ended inside the window
+    virus self-test: 0 of 5 faults missed
+
+The same target in the simulator (``VIRUS_SELFTEST_SIM``, see
+``tools/checks.mk``) passed in 32 s with the same first errors. There a run
+goes on after an error, and each faulty run still ended with ``BENCH PASS``,
+so the testbench without these checks would have missed all four faults. The
+summaries counted four failing cycles for each fault, and the class bit also
+held its state off for five cycles from the same one.
+
 Weaknesses of the virus run:
 
-* The testbench checks only the last of the five properties in full.
-  Class bits, active states, registers 1 to 7 and the class SRAM reads
-  could fail without the run failing, so the power figures rest on the
-  activity reading above.
+* The four checks run only where ``tb/checks`` is bound, which
+  ``tools/run_bench.sh`` does. The sign-off command's bench builds
+  ``tb/rex_tb.sv`` without it, and the runs on the final netlists leave it
+  out, because a flat netlist has no engines to bind to. Those runs check
+  the output alone.
+* The power and drop figures come from the clean sign-off run of
+  ``61cd17c``, which had no checkers. The same program and window now pass
+  the checks in the bench, but that run's activity was not checked itself.
+* The checks test levels and enables, not switching. That the offset
+  registers load new values and that the SRAM addresses change is seen only
+  in the activity reading.
+* ``tools/run_bench.sh`` judges a run in the simulator by its log, and the
+  simulator's error lines are not among those that it looks for. A run
+  there that fails only in a bound checker, of these or of the others, is
+  counted as a pass, although the simulator exits with status 1. Verilator
+  runs and the self-test, which reads the exit status, are not affected.
 * The class words are all ones, so the class SRAM outputs and the engines'
   class registers do not switch in the window. A class pattern that toggles
   the 128-bit class buses was not tried, and whether it draws more is not
