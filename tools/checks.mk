@@ -11,6 +11,51 @@ unit:
 bench:
 	REX_BENCH_DIR=$(BUILD)/bench tools/run_bench.sh --jobs 4
 
+# power virus checks, each against a fault of its own
+# The clean virus run must show all four checks over the whole window in six tiles, and each run with
+# +virus_fault must fail with its check's error first. The last fault ends the run inside the window.
+# Give VIRUS_SELFTEST_SIM=poppy to run Poppy instead of Verilator.
+VIRUS_SELFTEST_DIR ?= $(BUILD)/virus_selftest
+VIRUS_SELFTEST_SIM ?= verilator
+VIRUS_PERIOD = $(shell python3 -c 'import json; print(json.load(open("design.json"))["clocks"][0]["period_ns"])')
+VIRUS_SIM_verilator = $(VIRUS_SELFTEST_DIR)/obj/bench +verilator+seed+1
+VIRUS_SIM_poppy = poppy sim -f $(VIRUS_SELFTEST_DIR)/files.f --top rex_tb --seed 1 --threads 3 --build-threads 3 \
+	--cache $(VIRUS_SELFTEST_DIR)/poppy
+
+bench-virus-selftest:
+	REX_BENCH_DIR=$(VIRUS_SELFTEST_DIR) tools/run_bench.sh --only virus $(if $(filter poppy,$(VIRUS_SELFTEST_SIM)),--poppy)
+	@log=$(VIRUS_SELFTEST_DIR)/logs/run.test=virus.log; \
+	summaries=$$(grep -c '^virus .*: [1-9][0-9]* cycles checked in 6 tiles (.*), 0 failures$$' $$log || true); \
+	if grep -q 'ERROR\|%Error' $$log || [ "$$summaries" != 4 ]; then \
+		echo "virus self-test: the clean run has $$summaries of 4 summaries or an error, see $$log"; exit 1; \
+	fi; \
+	echo "virus self-test: clean run with 4 summaries"
+	@missed=0; \
+	for fault in class state offset read end; do \
+		case $$fault in \
+			class) expect='virus class bits: ' ;; \
+			state) expect='virus active states: ' ;; \
+			offset) expect='virus offset writes: ' ;; \
+			read) expect='virus class SRAM reads: ' ;; \
+			end) expect='virus checks: the run ended inside the window' ;; \
+		esac; \
+		log=$(VIRUS_SELFTEST_DIR)/logs/fault.$$fault.log; \
+		status=0; \
+		$(VIRUS_SIM_$(VIRUS_SELFTEST_SIM)) +test=virus +period_ns=$(VIRUS_PERIOD) +virus_fault=$$fault > $$log 2>&1 \
+			|| status=$$?; \
+		first=$$(grep -m 1 'ERROR\|%Error' $$log || true); \
+		if { [ $$status != 0 ] || ! grep -q '^BENCH PASS$$' $$log; } && [[ "$$first" == *"$$expect"* ]]; then \
+			echo "PASS $$fault: $$first"; \
+		else \
+			echo "FAIL $$fault: status $$status, first error: $${first:-none}, see $$log"; \
+			missed=$$((missed + 1)); \
+		fi; \
+	done; \
+	echo "virus self-test: $$missed of 5 faults missed"; \
+	[ $$missed = 0 ]
+
+.PHONY: bench-virus-selftest
+
 # equivalence of each level's latest netlist to its RTL
 EQ_BUDGET ?= 300
 EQUIVALENCE := python3 tools/equivalence.py

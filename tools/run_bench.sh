@@ -63,9 +63,10 @@ if [ "$simulator" = verilator ] && [ "$build" = 1 ]; then
 fi
 
 # judge a log as sign-off does: the last line before the simulator's report is BENCH PASS
+# A bound checker's $error ends a Poppy run with status 1 and "ERROR:", while the bench goes on to BENCH PASS.
 judge() {
-  local log=$1
-  if grep -q 'BENCH FAIL\|%Error\|%Fatal\|Assertion failed' "$log"; then
+  local log=$1 status=$2
+  if [ "$status" != 0 ] || grep -q 'BENCH FAIL\|%Error\|%Fatal\|Assertion failed\|^ERROR:' "$log"; then
     return 1
   fi
   local last
@@ -78,20 +79,22 @@ run_one() {
   local name
   name=$(echo "$entry" | sed 's/^+//; s/ +/,/g')
   local log=$scratch/logs/run.$name.log
-  local start end
+  local start end status
   start=$(date +%s.%N)
   if [ "$simulator" = verilator ]; then
     # shellcheck disable=SC2086
     "$scratch/obj/bench" +verilator+seed+$seed $entry +period_ns=$period > "$log" 2>&1
+    status=$?
   else
     # shellcheck disable=SC2086
     poppy sim -f "$files" --top rex_tb --seed "$seed" --threads 4 --build-threads 4 --cache "$scratch/poppy" \
       $entry +period_ns=$period > "$log" 2>&1
+    status=$?
   fi
   end=$(date +%s.%N)
   local seconds
   seconds=$(echo "$end - $start" | bc)
-  if judge "$log"; then
+  if judge "$log" "$status"; then
     printf 'PASS %-28s %6.2f s\n' "$name" "$seconds"
   else
     printf 'FAIL %-28s %6.2f s  (%s)\n' "$name" "$seconds" "$log"
