@@ -365,8 +365,12 @@ Power
 -----
 
 A tile has M1 and M2 rails and M5 and M6 straps, and its supply pins are its
-M6 straps. The straps are denser over the engines, where the power virus
-concentrates current, and leave gaps where the class buses cross. The top has
+M6 straps. The straps run at one pitch over the whole L (M5 every 2.7 um,
+M6 every 5.4 um), and the M6 straps also cross the memories, which block
+only M1 to M4. Each kind of memory has M5 straps of its own, joined to its
+M4 supply pins and to the M6 straps. A first grid whose M6 straps stopped
+short of the memories dropped 32.5% at class SRAM 3, so the straps now
+cross the whole L. The top has
 M7, M8 and M9 straps, fed from bumps on a 50 um pitch over the whole die,
 alternating VDD and VSS. Static drop at 1.25 times virus power must stay
 within 3% per rail, which is 2.4% at virus power. It is split as 2.0% for the
