@@ -202,3 +202,386 @@ Open points
 * Only the class SRAM has a faulty copy. A fault in the image store or the
   queue has not been shown to fail on the netlists.
 * The netlists were not run in Verilator.
+
+Timed runs
+----------
+
+The ``bist`` program also runs on the final top netlist, with the tiles'
+final netlists inside it, annotated with the delays of the slow (SS) and the
+fast (FF) sign-off corner. The fast run passes. The slow run fails, because
+the BIST select register reaches the memories' input multiplexers more than
+a cycle late (below). The clocks are moved so that they reach the port
+registers where a chip would align them, as described under Clock alignment.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Make target
+     - Wall time
+     - Peak memory
+     - Result
+   * - delay files, SS
+     - ``sdf-slow``
+     - 8.7 s
+     - 1.5 GB tile, 3.0 GB top
+     - written, 327 MB tile and 126 MB top
+   * - delay files, FF
+     - ``sdf-fast``
+     - 8.3 s
+     - 1.5 GB tile, 3.0 GB top
+     - written
+   * - ``bist`` at SS
+     - ``gate-bench-bist-ss``
+     - 64.2 s
+     - 4.9 GB
+     - fail: 152 timing-check violations on the memories' pins, 13
+       ``BIST_RESULT`` reads with X in the fail flags
+   * - ``bist`` at FF
+     - ``gate-bench-bist-ff``
+     - 65.2 s
+     - 4.9 GB
+     - pass, 26.7 us simulated, no timing-check violation outside the
+       synchronizers' first stages
+   * - ``bist`` at FF with the clocks unshifted, which must fail
+     - ``gate-bench-bist-ff-selftest``
+     - 54.4 s
+     - 4.9 GB
+     - pass: the run fails with 20 bench errors and one setup violation
+
+Every figure comes from these targets on cores 8 to 14, one after the other,
+on the clean sign-off build of commit ``61cd17c``::
+
+    make -f tools/scan.mk BUILD=/var/cache/rex/release_build \
+        SDF_DIR=/var/cache/rex/h_timed/sdf GATE_WORK=/var/cache/rex/h_timed/make \
+        SCAN_CPUS=8-14 sdf-slow sdf-fast gate-bench-bist-ss gate-bench-bist-ff \
+        gate-bench-bist-ff-selftest
+
+You run them with the same variables as the zero-delay runs, and
+``SDF_DIR`` names the folder of the delay files (default ``$(BUILD)/sdf``).
+``tools/gate_bench.sh --corner slow|fast --sdf-dir DIR`` takes any program,
+though only ``bist`` has run with delays. A run's wall time includes joining the delay files (12 s) and
+compiling the netlists. Each run waits for ``TIMED_MEMORY`` (6 GB) of free memory, and a
+missing delay file fails it before it simulates. ``make gate-bench-bist``
+still passes in zero delay on the same build, in 12 s and 2.3 GB.
+
+Inputs
+~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - File
+     - SHA-256 begins
+   * - ``rex_top/finish/rex_top.v``
+     - ``5e65359151d9e800``
+   * - ``rex_tile/finish/rex_tile.v``
+     - ``5ce2ef5959f4eae9``
+   * - ``rex_tile/views/rex_tile_slow.spef``
+     - ``fd1fc0e0fa79470b``
+   * - ``rex_tile/views/rex_tile_fast.spef``
+     - ``68d0abb244075245``
+   * - ``rex_top/views/rex_top_slow.spef`` and ``rex_top_fast.spef``
+     - ``aed3fb42ed5d0637`` (one extraction, the same file for every corner)
+   * - ``rex_tile/views/rex_tile_slow.lib``
+     - ``3b5bbab62d75c998``
+   * - ``rex_tile/views/rex_tile_fast.lib``
+     - ``4586a79ceb5a4757``
+   * - delay files ``rex_tile_slow.sdf``, ``rex_top_slow.sdf``
+     - ``8c8437d712922b01``, ``5789edfa926c053a``
+   * - delay files ``rex_tile_fast.sdf``, ``rex_top_fast.sdf``
+     - ``04bc72f781867547``, ``b291ee73986daef7``
+
+Delay files
+~~~~~~~~~~~
+
+``scripts/write_sdf.tcl`` runs in the router, one level and one corner a
+session. It reads the kit's SS or FF libraries of the three threshold
+voltages, as the layout flow loads them for its slow and fast corners, links
+the final netlist, reads the level's extracted parasitics and writes the
+delays of every arc. The tile's session also reads the memories' views, and
+the top's session reads the tile's timing view of the same corner in place
+of the tile. The ports are driven by ``BUFx2_ASAP7_75t_L`` and loaded with
+5 fF, as in the constraints, and no case analysis is set, so the arcs of
+every mode are written.
+
+A flat session of both levels needs about 22 GB, which the machine could not
+spare, so the tile's file is annotated onto each of the six tile instances
+by its scope and the top's file onto the top. This keeps each level's
+parasitics exactly as extracted. Three things differ from a flat session:
+
+* The tile's first cells see the slew of the constraints' driver, not that
+  of the top's own driver, and the tile's last cells see 5 fF, not the top's
+  wire and pins. Only the delays of the cells on the tile's port nets
+  change.
+* The simulator places a wire delay only on a cell pin, so the top's wire
+  into a tile input cannot stand alone. ``tb/gate/sdf_edit.py`` joins each
+  of the 312 top wires that end at a tile input with the tile's wires from
+  that port, sums their delays, and leaves the tile's port wires out of the
+  tile's file. The tiles' output wires need no join.
+* The top's file has an entry for each tile instance, from the tile's
+  timing view, and these six are left out, because the tiles run as
+  netlists.
+
+The files hold the libraries' delays without the sign-off derates (5% on
+cells, 10% on the memories) and without clock uncertainty. Every delay has a
+minimum and a maximum, from the session's early and late analysis. The SS
+run takes the maxima and the FF run the minima. The memories have a typical
+view only, so their 218 ps read delay and 50 ps setup and hold are the same
+at both corners.
+
+.. list-table::
+   :header-rows: 1
+
+   * - File
+     - Cell entries
+     - Path delays
+     - Wire delays
+     - Timing checks
+   * - tile, each of six scopes
+     - 72,594 of 72,594 matched
+     - 2,196,258 applied
+     - 265,001 of 265,002 applied
+     - 553,049 applied
+   * - top
+     - 37,057 of 37,057 matched
+     - 625,175 applied
+     - 111,272 of 111,294 applied
+     - 508,494 applied
+
+The counts are from the SS run. The FF files hold 28 more path delays in the
+tile and 30 more in the top, and apply all of them. The simulator counts 22
+wire entries of the top and one of the tile as neither applied nor
+unresolved, and does not name them. Cells without a timing arc, such as the
+tie cells, have no entry. The sessions warn about the following, and nothing
+else:
+
+* 27 drivers in the tile and 18 in the top have no parasitics. All of them
+  drive no load: the top's 18 are ``rec_data[63:61]`` of each tile, which
+  the top leaves open.
+* 119 arcs of the tile's full adders that start at an output pin (``CON``
+  to ``SN``) are left out, because a Verilog path cannot start at an output.
+* The tile's timing view has no arc through ``rec_data[63:61]``.
+* Filler and tap cells have no library cell and are linked as empty boxes.
+
+Models
+~~~~~~
+
+The standard cells use the kit's models with their specify blocks, written
+by ``tb/scan/cell_models.py`` with no added clock-to-output delay, and every
+module runs at a 1 ps precision, because the kit's files declare 10 ps, which
+would round the annotated delays. Negative timing-check limits are honoured,
+as the kit's models are written for them. The memories use the timed copies
+in ``tb/gate/timed/``, which add a specify block with the read delay and the
+setup, hold and period checks to the project's models. The final netlists
+contain no ``ICGx1_ASAP7_75t_L``, for which the project keeps its own
+untimed model. Every clock gate in them is a larger kit cell, so the timed
+runs take the kit's models of all clock gates. The zero-delay runs keep
+their own files unchanged.
+
+Clock alignment
+~~~~~~~~~~~~~~~
+
+The bench drives the ports and samples them at the edges of its own clock,
+while inside the netlist the clock reaches the port registers only after the
+tree's latency. The port budgets of the specification count from the mean
+arrival at the port registers, so a chip would place its interface clock
+edge there. ``tb/gate/rex_top_shifted.sv`` takes the place of ``rex_top``
+around the netlist, whose module is renamed in the work copy, and delays
+each clock by
+
+   shift = T − A − 5 ps
+
+where T is the clock's period and A the mean arrival at the port registers,
+taken from the top's session of the same corner (late for SS, early for FF,
+as the run takes the maxima or minima). The mean arrival then falls 5 ps
+ahead of the bench's next edge. The bench's inputs change 5 ps after the
+mean register has taken its edge, and the outputs launched at that edge are
+sampled by the bench one period and 5 ps later. A shift can exceed the clock's high
+time (496 ps at FF against 455 ps), so it is a transport delay.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Corner
+     - Port registers
+     - Mean arrival, early and late
+     - Shift
+   * - ``clk``
+     - SS
+     - 243
+     - 620.6 and 642.1 ps
+     - 909 − 642.1 − 5 = 261.9 ps
+   * - ``clk``
+     - FF
+     - 243
+     - 407.6 and 419.9 ps
+     - 909 − 407.6 − 5 = 496.4 ps
+   * - ``ring_clk``
+     - SS
+     - 51
+     - 318.9 and 331.3 ps
+     - 4,000 − 331.3 − 5 = 3,663.7 ps
+   * - ``ring_clk``
+     - FF
+     - 51
+     - 204.9 and 211.7 ps
+     - 4,000 − 204.9 − 5 = 3,790.1 ps
+
+The port registers are those in the fan-out of an input and the fan-in of an
+output, with the clocks, ``scan_en`` and the resets left out. The sign-off
+figures (0.664 ns at SS and 0.440 ns at FF for ``clk``, 0.338 ns for
+``ring_clk`` at SS) count 241 and 49 port registers and carry the sign-off
+derates, which the delay files do not. The shift therefore uses the session's
+own figures, which match the delays that the simulator applies.
+
+What fails a run
+~~~~~~~~~~~~~~~~
+
+A timed run fails on a missing delay file, a delay file that is not read in
+full (unmatched cells, unresolved entries or a parse error), a timing-check
+violation, an X read where the bench expects a value, a time-out, a crash,
+or the bench's own verdict. The simulator reports the timing checks in a
+table (``timing_checks.tsv`` in the run's folder) and leaves the registers'
+values alone, so a violation counts through that table. Two kinds of
+violation are left out:
+
+* Those in the first 20 ns, while both resets are held. At SS, 10,807
+  violations fall in the first 2.25 ns, on scan flip-flops and clock gates,
+  where the first clock edges meet inputs still settling from the all-X
+  start. At FF there are 10.
+* Those at the first stage of a two-flop synchronizer (``stage1_q``), whose
+  input is asynchronous to its clock by design: three at SS and two at FF,
+  all in the ring nodes' request and status synchronizers.
+
+The self-test runs the FF corner with both clocks unshifted. The port
+registers then take their edge 408 ps after the bench's, so they take the
+inputs that the bench changed at that same edge. The ring interface breaks at
+once:
+
+.. code-block:: text
+
+    ERROR 87.4 ns: ring_in_ready high before the response left
+    ERROR 91.4 ns: ring_in_ready high before the response left
+
+and the bench stops after 20 errors at 0.16 us, with one setup violation at
+``u_ring_master.ready_q``, short by 2 ps.
+
+The slow corner
+~~~~~~~~~~~~~~~
+
+Every one of the 152 violations at SS lies within a nanosecond of an edge at
+which ``u_bist.select_q`` changes in some tile: the start of each BIST, its
+end, and the core reset that stops one. They are setup and hold checks on
+the memories' pins (69 hold on the class SRAMs, 38 setup and 38 hold on the
+queue, 7 setup on the image store and class SRAMs). The first BIST on all
+tiles reads back::
+
+    ERROR 3159.4 ns: ring command 0005 0000: data 01X0, expected 0100 under ffff
+
+for every tile, with X in the fail flags of the image store and the queue.
+Tile 2's run alone and the last run on all tiles also set the flags of class
+SRAMs 1 to 3, in tile 2 and in tiles 0 and 3.
+
+``select_q`` switches every memory's inputs between the functional logic
+and the BIST controller (``rex_sram_*``). Both ``func`` and ``bist`` hold it
+constant by case analysis, so static timing never times a path from it at
+909 ps, and ``shift`` times it at 10 ns only. At the start of a BIST,
+``select_q`` and ``active_q`` rise on the same edge, and the first write of
+the march comes at the next one. The first word is then written while its
+data still settle, and the read of the next element returns X. A timing
+session of the tile with the delay script's settings (SS, no derate, no
+uncertainty) and ``report_checks -from`` the register's clock pin gives:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Memory
+     - Worst setup slack from ``select_q``
+     - Pin
+   * - queue
+     - −334.5 ps
+     - ``wdata_in[23]``
+   * - class SRAM 1
+     - −315.1 ps
+     - ``addr_in[7]``
+   * - class SRAM 3
+     - −243.8 ps
+     - ``addr_in[1]``
+   * - class SRAM 2
+     - −237.5 ps
+     - ``addr_in[4]``
+   * - class SRAM 0
+     - −71.3 ps
+     - ``wd_in[53]``
+   * - image store
+     - −27.9 ps
+     - ``wd_in[51]``
+
+The queue's path arrives at 1,496 ps against 1,161.5 ps required, through
+16 inverters and buffers, hold buffers among them, after the register's
+86 ps. The same run with a 1.3 ns core clock (``tools/gate_bench.sh --test
+bist --corner slow --period 1.3``, shift 652.9 ps) has no violation after
+20 ns and no X (56.4 s, 4.9 GB). It ends with five reads of tile 0's
+``MEM_DATA0`` as ``ffff`` where the program expects ``0000``. The RTL gives
+the same five at 1.3 ns in the same simulator, because the program's expected
+words assume the 909 ps period.
+
+The fix needs a change outside these files: either the RTL gives the select
+register a cycle of its own before the first access and after the last, with
+a multicycle exception in the constraints, or a mode in which ``select_q``
+toggles times the path at 909 ps, so that the layout repairs it. Until then
+``gate-bench-bist-ss`` fails.
+
+BIST march
+~~~~~~~~~~
+
+The march (March C-) runs the same on every tile, and the queue, with half
+the words, sits out the upper half of each element without changing the
+count. The counts are from ``rtl/rex_bist.sv`` and agree with the RTL bench
+in the simulator (``+test=bist``), where all six tiles took the same count.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Cycles
+   * - W0, ascending
+     - 256
+   * - R0 W1, ascending
+     - 512
+   * - R1 W0, ascending
+     - 512
+   * - R0 W1, descending
+     - 512
+   * - R1 W0, descending
+     - 512
+   * - R0
+     - 256
+   * - drain to ``done``
+     - 3
+   * - start edge to ``done``
+     - 2,563, which is 2.330 us at 1.1 GHz
+   * - ``BIST_CTRL`` taken by the ring node to ``done``
+     - 2,572, which is 2.338 us at 1.1 GHz
+
+The nine extra cycles carry the command from the ring node into the core
+through the node's request synchronizer.
+
+Open points of the timed runs
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+* ``gate-bench-bist-ss`` fails on the untimed select path above, and stays a
+  listed miss until the design changes.
+* Only ``bist`` ran, with seed 1, at SS and FF. The typical corner and the
+  other programs have not run with delays.
+* The delay files carry no derate or uncertainty, and the memories keep
+  their typical delays at both corners.
+* The tile's ports see the constraints' driver and load in the tile's
+  session, not the top's.
+* 22 wire entries of the top's file and one of the tile's are neither
+  applied nor reported as unresolved, and are not named.
+* Violations at the synchronizers' first stages and in the first 20 ns are
+  not judged.
+* The timed runs are in neither ``make ci`` nor ``make signoff``.
