@@ -26,15 +26,24 @@ switch $tile_mode {
         set_case_analysis 1 $bist_select
     }
     bist {
-        # BIST mode holds scan off and the BIST select register at 1 (QN low), so the SRAM inputs
-        # are timed from the BIST controller and not from the functional logic.
+        # BIST mode holds scan off and leaves the BIST select register free, so the SRAM inputs are
+        # timed from the BIST controller, from the functional logic and from the select itself.
         set_case_analysis 0 [get_ports scan_en]
-        set_case_analysis 0 $bist_select
     }
     shift {
         # Shift mode holds scan_en at 1, so the flip-flops load from their scan inputs.
         set_case_analysis 1 [get_ports scan_en]
     }
+}
+
+# give the BIST select two cycles to the SRAMs
+# The select changes a cycle before the first BIST access and a cycle before the functional side may
+# access again, so no SRAM enable is active at the first edge after it changes. The bench's SRAM
+# checks assert this on every change.
+if {$tile_mode eq "bist"} {
+    set bist_select_register [get_cells {u_bist.select_q$_DFF_P_}]
+    set_multicycle_path 2 -setup -from $bist_select_register -to [get_cells {*u_macro}]
+    set_multicycle_path 1 -hold -from $bist_select_register -to [get_cells {*u_macro}]
 }
 
 # drive and load the ports

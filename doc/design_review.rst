@@ -201,3 +201,18 @@ Second set of cases
        records. Drops count in their own document.
      - bench ``+test=b2b`` (the last byte of a document matches in all
        eight engines and the next follows at once)
+   * - S7
+     - The BIST select register switches every SRAM's inputs between the
+       functional logic and the BIST controller, and both ``func`` and
+       ``bist`` held it constant, so its paths were never timed at 909 ps.
+       It rose on the edge before the first BIST write, and on the final
+       netlists with slow-corner delays the select reached the queue
+       334 ps late and ``bist`` read X from the fail flags.
+     - serious
+     - Fixed. The select rises a cycle before the BIST's first access, and
+       BIST running stays set a cycle after the select falls, so no SRAM
+       is enabled at the first edge after a change. ``bist`` mode leaves
+       the select free, and its paths to the SRAMs get two cycles.
+     - bound check ``rex_select_checks`` in every bench run, and its
+       self-test ``bench-select-selftest``; timed ``bist`` on the final
+       netlists at SS and FF (``gate-bench-bist-ss``, ``-ff``)

@@ -34,6 +34,8 @@ module rex_bist (
   localparam logic [2:0] ELEMENT_R0 = 3'd5;
 
   logic select_q;
+  logic arming_q;
+  logic release_q;
   logic active_q;
   logic done_q;
   logic [2:0] element_q;
@@ -71,6 +73,7 @@ module rex_bist (
   always_ff @(posedge clk) begin
     if (rst) begin
       select_q <= 1'b0;
+      arming_q <= 1'b0;
       active_q <= 1'b0;
       done_q <= 1'b0;
       element_q <= ELEMENT_W0;
@@ -79,16 +82,23 @@ module rex_bist (
       drain_q <= '0;
     end else if (start) begin
       select_q <= 1'b1;
-      active_q <= 1'b1;
+      arming_q <= 1'b1;
+      active_q <= 1'b0;
       done_q <= 1'b0;
       element_q <= ELEMENT_W0;
       address_q <= '0;
       write_phase_q <= 1'b0;
       drain_q <= '0;
     end else begin
+      arming_q <= 1'b0;
+      if (arming_q) begin
+        active_q <= 1'b1;
+      end
       drain_q <= {drain_q[1:0], active_q && last_operation};
       if (drain_q[2]) begin
         select_q <= 1'b0;
+      end
+      if (release_q && !select_q) begin
         done_q <= 1'b1;
       end
       if (active_q && two_operations && !write_phase_q) begin
@@ -174,7 +184,19 @@ module rex_bist (
     end
   end
 
-  assign running = select_q;
+  // hold the functional side off for a cycle after the select falls
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      release_q <= 1'b0;
+    end else begin
+      release_q <= select_q;
+    end
+  end
+
+  // The select reaches every memory's input multiplexers, so it rises a cycle before the first
+  // access and falls a cycle before the functional side may access. Its paths to the memories
+  // take two cycles, which the constraints allow and the bench's memory checks assert.
+  assign running = select_q | release_q;
   assign done = done_q;
   assign fail = fail_q;
   assign select = select_q;
