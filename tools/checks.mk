@@ -54,7 +54,24 @@ bench-virus-selftest:
 	echo "virus self-test: $$missed of 5 faults missed"; \
 	[ $$missed = 0 ]
 
-.PHONY: bench-virus-selftest
+# see the BIST select check fail when tile 0's BIST enables its SRAMs in the arming cycle
+SELECT_SELFTEST_DIR ?= $(BUILD)/select_selftest
+
+bench-select-selftest:
+	REX_BENCH_DIR=$(SELECT_SELFTEST_DIR) tools/run_bench.sh --only bist
+	@log=$(SELECT_SELFTEST_DIR)/logs/run.test=bist.log; \
+	if ! grep -q '^FIGURE bist_select_changes [1-9]' $$log || ! grep -q '^FIGURE bist_select_enabled 0$$' $$log; then \
+		echo "select self-test: the clean run saw no select change or an enabled SRAM, see $$log"; exit 1; \
+	fi; \
+	echo "select self-test: clean run $$(grep -h '^FIGURE bist_select' $$log | tr '\n' ' ')"
+	@log=$(SELECT_SELFTEST_DIR)/logs/fault.log; status=0; \
+	$(SELECT_SELFTEST_DIR)/obj/bench +verilator+seed+1 +test=bist +period_ns=$(VIRUS_PERIOD) +select_fault > $$log 2>&1 \
+		|| status=$$?; \
+	first=$$(grep -m 1 'BIST select: ' $$log || true); \
+	if [ $$status != 0 ] && [ -n "$$first" ]; then echo "PASS select fault: $$first"; \
+	else echo "FAIL select fault: status $$status, no BIST select error, see $$log"; exit 1; fi
+
+.PHONY: bench-virus-selftest bench-select-selftest
 
 # equivalence of each level's latest netlist to its RTL
 EQ_BUDGET ?= 300
