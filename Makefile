@@ -131,7 +131,7 @@ route-pictures: $(TILE)/route/rex_tile.odb $(TOP)/route/rex_top.odb
 # sub-make, at the thread count that it has on its own, so the layouts equal a sequential run.
 CI_LANE_layout := tile tile-handoff top top-handoff handoff route-check-top equivalence-top \
 	own-check-utilization own-check-channels own-check-slvt
-CI_LANE_function := model-test bench bench-virus-selftest bench-signoff-tile bench-signoff-top route-check-selftest
+CI_LANE_function := model-test bench bench-virus-selftest bench-select-selftest bench-signoff-tile bench-signoff-top route-check-selftest
 CI_LANE_check := route-check-tile tile-check-selftest equivalence-tile scan-shift-tile bump-sources-check \
 	top-early scan-shift-top
 CI_LANE_simulation := tile-early gate-bench gate-bench-selftest
