@@ -59,6 +59,8 @@ rm -rf "$work"
 mkdir -p "$work"
 
 finish() {
+  # drop the compiled netlist, 1.5 GB a run, and keep the logs
+  rm -rf "$work/cache"
   if [ "$1" = pass ]; then
     echo "$label: PASS"
     echo "1 passed, 0 failed"
