@@ -35,7 +35,7 @@ module rex_bist (
 
   logic select_q;
   logic arming_q;
-  logic release_q;
+  logic running_q;
   logic active_q;
   logic done_q;
   logic [2:0] element_q;
@@ -98,7 +98,7 @@ module rex_bist (
       if (drain_q[2]) begin
         select_q <= 1'b0;
       end
-      if (release_q && !select_q) begin
+      if (running_q && !select_q) begin
         done_q <= 1'b1;
       end
       if (active_q && two_operations && !write_phase_q) begin
@@ -184,19 +184,22 @@ module rex_bist (
     end
   end
 
-  // hold the functional side off for a cycle after the select falls
+  // hold the functional side off until a cycle after the select falls
+  // The select reaches every memory's input multiplexers, so it rises a cycle before the first
+  // access and falls a cycle before the functional side may access. Its paths to the memories
+  // take two cycles, which the constraints allow and the bench's memory checks assert. Running is
+  // a register of its own, because it also crosses to the ring clock.
   always_ff @(posedge clk) begin
     if (rst) begin
-      release_q <= 1'b0;
+      running_q <= 1'b0;
+    end else if (start) begin
+      running_q <= 1'b1;
     end else begin
-      release_q <= select_q;
+      running_q <= select_q;
     end
   end
 
-  // The select reaches every memory's input multiplexers, so it rises a cycle before the first
-  // access and falls a cycle before the functional side may access. Its paths to the memories
-  // take two cycles, which the constraints allow and the bench's memory checks assert.
-  assign running = select_q | release_q;
+  assign running = running_q;
   assign done = done_q;
   assign fail = fail_q;
   assign select = select_q;

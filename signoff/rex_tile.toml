@@ -81,9 +81,9 @@ reason = "bits 59:57 are zero in records and trailers, and the hub writes the ti
 # clock crossings, all in the ring node
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_bist.done_q", "u_bist.fail_q", "u_config.loaded_image_q", "u_config.loaded_valid_q"]
+from = ["u_bist.done_q", "u_bist.fail_q", "u_bist.running_q", "u_config.loaded_image_q", "u_config.loaded_valid_q"]
 to = ["u_ring.u_status_sync.stage1_q"]
-reason = "core status read over the ring, each bit through its own two-flop rex_sync; the BIST fail flags settle a cycle before done rises and hold while it is high, so the ring reads them only behind the synchronized done"
+reason = "core status read over the ring, each bit through its own two-flop rex_sync; the BIST fail flags settle a cycle before done rises and hold while it is high, so the ring reads them only behind the synchronized done; BIST running is a register of its own"
 
 [[crossing]]
 scheme = "synchroniser"
