@@ -485,8 +485,8 @@ A BIST start runs March C- (w0; up r0 w1; up r1 w0; down r0 w1; down r1 w0;
 r0) on all six SRAMs of the tile in parallel, at the core clock. It takes
 2,565 cycles from the start to the done bit. The SRAMs are switched to the
 BIST controller one cycle before its first access and back three cycles
-after its last, and BIST running in ``STATUS`` stays set for one more cycle,
-which is the cycle in which done is set. Each SRAM's fail flag is set when any read differs from
+after its last. BIST running in ``STATUS`` stays set one cycle longer and
+falls on the edge on which done is set. Each SRAM's fail flag is set when any read differs from
 the expected word. All SRAM contents are zero afterwards, and the
 loaded-image valid bit is clear, so the class table and the images must be
 written again.
