@@ -289,6 +289,36 @@ the cause, the fix and the figures before and after.
      - n/a
      - 52.95 mW a tile, 328.6 mW in all; 2.51% VDD and 2.22% VSS at 1.25 times
      - ``virus_ir.rst``
+   * - ``bist`` on the final netlists with delays, before the select fix (``61cd17c``)
+     - both
+     - gate-level simulation at SS and FF
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - FF passes; SS reads X in every tile's ``BIST_RESULT``, 152 violations
+     - ``gate_bench.rst``, ``bist_select.rst``
+   * - BIST select fix, first version (``6ca7ba9``), tile sign-off
+     - tile
+     - sign-off, ``SIGNOFF FAIL`` on ``crossings``
+     - +38.5
+     - 0
+     - +6.8 (FF)
+     - 0
+     - 0 judged markers
+     - 64,316 cells after synthesis
+     - ``bist_select.rst``
+   * - ``bist`` at SS with delays after the first fix
+     - both
+     - gate-level simulation
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - bench passes; 505 violations, all on disabled SRAMs' data pins
+     - ``bist_select.rst``
 
 The tile-routed row is the tile back end's run of the commit that added the
 clock tree and routing stages. Hold before a clock tree is only indicative.

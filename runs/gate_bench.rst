@@ -195,8 +195,11 @@ and passed in 3.22 s, after a build of 63 s.
 Open points
 -----------
 
-* The runs have no delays, and timing is left to static timing.
-* Each run used seed 1 only.
+* These runs have no delays. ``bist`` also runs with delays (Timed runs).
+* Each run in ``make ci`` and ``make signoff`` uses seed 1. All ten runs also
+  passed with seeds 2 and 3 on the netlists of the clean sign-off of
+  ``61cd17c`` (``tools/gate_bench.sh --seed``, cores 12 to 14), and not yet
+  on the netlists after the BIST select fix.
 * ``make ci`` runs ``gate-bench`` and ``gate-bench-selftest`` after the scan
   shift, and ``make signoff`` runs ``gate-bench``.
 * Only the class SRAM has a faulty copy. A fault in the image store or the
@@ -208,9 +211,11 @@ Timed runs
 
 The ``bist`` program also runs on the final top netlist, with the tiles'
 final netlists inside it, annotated with the delays of the slow (SS) and the
-fast (FF) sign-off corner. The fast run passes. The slow run fails, because
-the BIST select register reaches the memories' input multiplexers more than
-a cycle late (below). The clocks are moved so that they reach the port
+fast (FF) sign-off corner. On the netlists of ``61cd17c`` the fast run
+passed and the slow run failed, because the BIST select register reached
+the memories' input multiplexers more than a cycle late (The slow corner,
+below). The fix and the runs after it are in ``bist_select.rst``. The
+tables of this section describe the first runs. The clocks are moved so that they reach the port
 registers where a chip would align them, as described under Clock alignment.
 
 .. list-table::
@@ -528,11 +533,9 @@ bist --corner slow --period 1.3``, shift 652.9 ps) has no violation after
 the same five at 1.3 ns in the same simulator, because the program's expected
 words assume the 909 ps period.
 
-The fix needs a change outside these files: either the RTL gives the select
-register a cycle of its own before the first access and after the last, with
-a multicycle exception in the constraints, or a mode in which ``select_q``
-toggles times the path at 909 ps, so that the layout repairs it. Until then
-``gate-bench-bist-ss`` fails.
+The RTL now gives the select register a cycle of its own before the first
+access and after the last, and the constraints give its paths two cycles
+(``bist_select.rst``).
 
 BIST march
 ~~~~~~~~~~
@@ -561,10 +564,14 @@ in the simulator (``+test=bist``), where all six tiles took the same count.
      - 256
    * - drain to ``done``
      - 3
-   * - start edge to ``done``
+   * - start edge to ``done``, before the select fix
      - 2,563, which is 2.330 us at 1.1 GHz
-   * - ``BIST_CTRL`` taken by the ring node to ``done``
-     - 2,572, which is 2.338 us at 1.1 GHz
+   * - start edge to ``done``, with the arming cycle and the release
+       cycle of the select fix
+     - 2,565, which is 2.332 us at 1.1 GHz
+   * - ``BIST_CTRL`` taken by the ring node to ``done``, with the fix
+     - 2,574 (the 2,572 before, plus the two cycles), which is 2.340 us
+       at 1.1 GHz
 
 The nine extra cycles carry the command from the ring node into the core
 through the node's request synchronizer.
@@ -572,8 +579,10 @@ through the node's request synchronizer.
 Open points of the timed runs
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-* ``gate-bench-bist-ss`` fails on the untimed select path above, and stays a
-  listed miss until the design changes.
+* ``gate-bench-bist-ss`` failed on the untimed select path above. After the
+  fix its bench passes, and the target still fails on timing-check
+  violations at the SRAM pins (``bist_select.rst``). It stays a listed
+  miss.
 * Only ``bist`` ran, with seed 1, at SS and FF. The typical corner and the
   other programs have not run with delays.
 * The delay files carry no derate or uncertainty, and the memories keep

@@ -216,3 +216,25 @@ and now 18 of 20 in control logic, because the pair test also catches mutant
 
 The register tests run on tile 0 only, so the top's survivors in the engines
 of tiles 2, 3 and 4 (26, 94 and 100) are not reached.
+
+After the BIST select fix
+-------------------------
+
+The BIST select fix changed ``rtl/rex_bist.sv``, and with it the tile's
+mutant draw. The tile's sign-off on the working build of commit
+``2457361`` caught 27 of 30 over all modules (one more proved equivalent)
+and 19 of 20 in control logic. The survivors, as the run prints them:
+
+::
+
+   survivor 5 (all): rtl/rex_ring_node.sv:154: '!core_command' stuck at 1, in the logic of u_ring.header_ready
+   survivor 17 (all): rtl/rex_engine.sv:210: gen_engine[1].u_engine.handover_grant[6] stuck at 0 in '{24{handover_grant[i]}} & handover_source[i]'
+   survivor 21 (all): rtl/rex_bist.sv:164: u_bist.cls_rdata[469] stuck at 0 in '|cls_rdata[128 * n +: 128]'
+   survivor 95 (control): rtl/rex_ring_node.sv:240: 'state_q == DATA && ring_in_valid' stuck at 1 as the condition of 'data_q <= ring_in_data;'
+
+Survivor 21 can show only when bit 85 of class SRAM 3 reads 1 where the
+march expects 0, that is with a faulty SRAM. The gate bench's self-test
+plants such a bit in its own copy of the SRAM model, but the sign-off's
+bench runs use the fault-free models. A bench run with a planted SRAM
+fault, and tests for the other three, were not written in this round, so
+all four stay listed.
