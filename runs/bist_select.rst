@@ -68,42 +68,57 @@ BIST now takes 2,565 cycles from the start to the done bit (2.332 us at
 Results
 -------
 
-Both levels were rebuilt in the working build from the changed RTL on, stage
-by stage, at commit ``6ca7ba9``. The router's session of the finished tile
-gives the select's paths to the queue in ``bist`` at SS 521 ps of setup slack
-within the two cycles and 180 ps of hold slack, with propagated clocks.
+Both levels were rebuilt in the working build from the changed RTL on,
+stage by stage, first at commit ``6ca7ba9`` and then at ``2457361``, whose
+BIST running register mended the crossing above. The router's session of the
+finished tile of ``6ca7ba9`` gives the select's paths to the queue in
+``bist`` at SS 521 ps of setup slack within the two cycles and 180 ps of
+hold slack, with propagated clocks. The sign-off runs of ``2457361`` end
+``SIGNOFF PASS`` for the tile and ``SIGNOFF OPEN`` for the top, with only
+its two ``tool:`` rows open, and every own check passes.
 
 .. list-table::
    :header-rows: 1
 
    * - Figure
-     - Before (``61cd17c``)
-     - After (``6ca7ba9``)
-   * - Tile, routed, setup at SS (flow)
-     - +15.6 ps
-     - +27.4 ps
-   * - Tile, routed, hold at FF (flow)
-     - +7.2 ps
-     - +6.7 ps
-   * - Top, routed, setup at SS (flow)
-     - +50.1 ps
-     - +39.6 ps
-   * - Top, routed, hold at FF (flow)
-     - +9.6 ps
-     - +6.3 ps
+     - ``61cd17c``
+     - ``6ca7ba9``
+     - ``2457361``
+   * - Tile, routed, setup at SS and hold at FF (flow)
+     - +15.6 and +7.2 ps
+     - +27.4 and +6.7 ps
+     - +16.4 and +7.0 ps
+   * - Top, routed, setup at SS and hold at FF (flow)
+     - +50.1 and +9.6 ps
+     - +39.6 and +6.3 ps
+     - +29.4 and +9.2 ps
+   * - Tile sign-off, setup and hold
+     - +25.8 and +7.1 ps
+     - +38.5 and +6.8 ps, ``crossings`` failed
+     - +27.7 and +6.4 ps
+   * - Top sign-off, setup and hold
+     - +56.3 and +6.7 ps
+     - not run
+     - +29.6 and +6.9 ps
    * - Flat timing, every mode, setup at SS and hold at FF
-     - +15.6 ps and +7.2 ps
-     - +27.4 ps and +3.6 ps
-   * - ``bist`` on the final netlists without delays
+     - +15.6 and +7.2 ps
+     - +27.4 and +3.6 ps
+     - +16.4 and +8.8 ps
+   * - ``bist`` and the other nine runs without delays, final netlists
      - pass
      - pass
+     - pass, with seeds 1, 2 and 3
    * - ``bist`` at FF with delays
+     - pass
      - pass
      - pass
    * - ``bist`` at SS with delays
      - fail, X in every tile's ``BIST_RESULT``, 152 violations
-     - bench passes with every ``BIST_RESULT`` at 0x0100; the target
-       still fails on 505 timing-check violations (below)
+     - bench passes, 505 violations
+     - bench passes, 508 violations
+
+The top's setup slack fell from +56.3 to +29.6 ps over the two rebuilds. The
+top's RTL did not change, and its worst path was not studied in this round.
 
 The timed SS run still counts timing-check violations on the SRAM models'
 pins after 20 ns, and ``gate-bench-bist-ss`` fails on them: 505 on the

@@ -198,8 +198,8 @@ Open points
 * These runs have no delays. ``bist`` also runs with delays (Timed runs).
 * Each run in ``make ci`` and ``make signoff`` uses seed 1. All ten runs also
   passed with seeds 2 and 3 on the netlists of the clean sign-off of
-  ``61cd17c`` (``tools/gate_bench.sh --seed``, cores 12 to 14), and not yet
-  on the netlists after the BIST select fix.
+  ``61cd17c`` and on the working build's netlists of ``2457361``, after the
+  BIST select fix (``tools/gate_bench.sh --seed``, cores 12 to 14).
 * ``make ci`` runs ``gate-bench`` and ``gate-bench-selftest`` after the scan
   shift, and ``make signoff`` runs ``gate-bench``.
 * Only the class SRAM has a faulty copy. A fault in the image store or the

@@ -396,6 +396,48 @@ and the tile's open point of moving the SRAM clock buffers onto an M5 pair
 was not carried out. The hot rows along the die's south edge appear in no earlier
 record.
 
+After the BIST select fix
+-------------------------
+
+The BIST select fix (``bist_select.rst``) rebuilt both levels. Their
+sign-off runs with ``--record`` on the working build of commit ``2457361``
+give the figures below. The maps above stay those of ``61cd17c``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - ``61cd17c``
+     - ``2457361``
+   * - tile power, TT, ``func``
+     - 52.95 mW
+     - 52.74 mW
+   * - block power
+     - 328.6 mW
+     - 329.0 mW
+   * - tile drop, VDD
+     - 0.222% at ``clkbuf_leaf_23_clk``
+     - 0.286% (2.0 mV) at ``clkbuf_1_0_0_clk`` (67.9, 123.9)
+   * - tile drop, VSS
+     - 0.216% at ``clkbuf_leaf_23_clk``
+     - 0.275% (1.93 mV) at ``clkbuf_sram_5`` (109.7, 130.1)
+   * - top drop, VDD
+     - 1.787% at ``u_tile3``
+     - 1.787% (12.5 mV) at ``u_tile3`` (281.4, 101.5)
+   * - top drop, VSS
+     - 1.560% at ``u_tile4``
+     - 1.660% (11.6 mV) at ``clkbuf_9_0__f_clk`` (33.9, 205.7)
+   * - ``own-check-ir``, 1.25 times the sum, VDD and VSS
+     - 2.511% and 2.220%
+     - 2.592% and 2.418%
+
+The worst VSS point of the top moved from a tile to a clock buffer of the
+spine at its west end, the area that the records already named as the top's
+own hot spot. The tile's worst points stay single clock buffers. Both
+levels stay within their shares, and ``own-check-ir`` also confirms that the
+top's 53.0 mW a tile covers the tile's 52.74 mW. No grid or placement change
+was made for these points.
+
 Estimates
 ---------
 
