@@ -319,6 +319,36 @@ the cause, the fix and the figures before and after.
      - not run
      - bench passes; 505 violations, all on disabled SRAMs' data pins
      - ``bist_select.rst``
+   * - BIST running as its own register (``2457361``), tile sign-off with ``--record``
+     - tile
+     - sign-off, whole run, ``SIGNOFF PASS``
+     - +27.7
+     - 0
+     - +6.4 (FF)
+     - 0
+     - 0 judged markers (258 rules)
+     - 64,331 cells after synthesis, IR 0.29% VDD, 0.28% VSS
+     - ``bist_select.rst``, ``signoff/rex_tile.txt``
+   * - ``2457361``, top sign-off with ``--record``
+     - top
+     - sign-off, whole run, ``SIGNOFF OPEN`` (two ``tool:`` rows)
+     - +29.6
+     - 0
+     - +6.9 (FF)
+     - 0
+     - 0 judged markers (258 rules)
+     - IR 1.79% VDD, 1.66% VSS; 329.0 mW
+     - ``bist_select.rst``, ``signoff/rex_top.txt``
+   * - ``2457361``, own checks, flat timing and final-netlist runs
+     - both
+     - own checks, gate-level simulation
+     - +16.4 (flat)
+     - 0
+     - +8.8 (FF, flat)
+     - not run
+     - not run
+     - every own check passes; ``bist`` at SS with delays: bench passes, 508 violations on disabled SRAMs' data pins
+     - ``bist_select.rst``
 
 The tile-routed row is the tile back end's run of the commit that added the
 clock tree and routing stages. Hold before a clock tree is only indicative.
