@@ -176,7 +176,7 @@ router then marked the pin itself, in every tile::
 Beside each notch pin (0.072 um to each side and 0.25 um past its inner end)
 the obstructions are now replaced by the metal that the tile's GDS has there.
 The first tile's GDS had a foreign wire 0.024 um from one pin
-(``rec_data[8]``), so the band cannot simply be opened. The laypnr router's
+(``rec_data[8]``), so the band cannot simply be opened. The router's
 markers went from 18 to 0.
 
 The sign-off routing check, which runs OpenROAD's checker, then still found
