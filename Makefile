@@ -13,6 +13,8 @@ include tools/flow_top.mk
 include tools/checks.mk
 include tools/scan.mk
 include scripts/checks.mk
+include eco/eco.mk
+include eco/checks.mk
 
 help:
 	@echo "make test      model tests, unit benches and the top bench"

@@ -491,6 +491,64 @@ the expected word. All SRAM contents are zero afterwards, and the
 loaded-image valid bit is clear, so the class table and the images must be
 written again.
 
+Release 1.1
+~~~~~~~~~~~
+
+In release 1.1 every SRAM wrapper (the four class SRAMs, the image store and
+the queue) has a select register of its own beside the macro. The register
+takes the BIST controller's select at every rising edge of ``clk`` and has no
+reset, and only this register steers the wrapper's input multiplexers. The
+controller itself is unchanged.
+
+The table gives the edges of a run. S is the edge on which the controller
+takes the start, and L is the edge on which the SRAMs take the last access of
+the march.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Controller select
+     - Wrapper registers
+     - BIST running
+     - SRAM inputs
+   * - S
+     - rises
+     - stay low
+     - rises
+     - no access, the controller's arming cycle
+   * - S + 1
+     - high
+     - rise
+     - high
+     - the first BIST access is launched, and it reaches the multiplexers in
+       the same cycle as the wrapper registers
+   * - L + 3
+     - falls
+     - high
+     - high
+     - no access
+   * - L + 4
+     - low
+     - fall
+     - falls, and done is set
+     - the functional side can launch an access from this cycle on
+
+The done bit is set at L + 4, when every wrapper register has fallen, so the
+march takes 2,565 cycles from the start to the done bit in release 1.1 too.
+
+If you assert the core reset during a run and it reaches the controller at
+edge R, the controller's select, BIST running and the BIST enables are cleared
+at R, and the wrapper registers follow at R + 1. In the cycle between, the
+wrappers still select the controller, whose enables are already low, and the
+functional side is held in reset.
+
+At every edge, the side that a wrapper register does not select must have
+its enables low. While the register is 1, no functional enable is active,
+and while it is 0, no BIST enable is active. The enables are chip enable and
+write enable for the class SRAMs and the image store, and write enable and
+read enable for the queue.
+
 Scan
 ----
 
