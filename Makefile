@@ -15,6 +15,7 @@ include tools/scan.mk
 include scripts/checks.mk
 include eco/eco.mk
 include eco/checks.mk
+include tools/eco.mk
 
 help:
 	@echo "make test      model tests, unit benches and the top bench"
