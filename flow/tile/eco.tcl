@@ -643,10 +643,26 @@ save_stage
 extract_parasitics -for_timing -ext_model_file $::env(RCX_RULES)
 report_scenes "routed "
 report_check_types -max_slew -max_capacitance -max_fanout -violators
-foreach scene {bist_slow func_slow} {
-    report_checks -scenes $scene -path_delay max -to [get_cells *u_macro] -group_path_count 10 -format end -digits 1
+set wrapper_registers [get_cells {gen_class*.u_sram.select_q* u_config.u_image.select_q* u_record.u_queue.select_q*}]
+foreach scene {bist_slow bist_fast} {
+    report_checks -scenes $scene -path_delay max -from $wrapper_registers -group_path_count 6 -format end -digits 1
+    report_checks -scenes $scene -path_delay min -from $wrapper_registers -group_path_count 6 -format end -digits 1
 }
-foreach scene {bist_fast func_fast shift_fast} {
+foreach scene {func_fast bist_fast shift_fast} {
     report_checks -scenes $scene -path_delay min -to [get_cells *u_macro] -group_path_count 10 -format end -digits 1
+}
+
+# stop on any miss, since no pending row covers the ECO
+set misses {}
+foreach scene [sta::scenes] {
+    foreach side {max min} {
+        set slack [sta::worst_slack_scene $scene $side]
+        if {$slack < 0} {
+            lappend misses [format "%s %s %.1f ps" [$scene name] [dict get {max setup min hold} $side] [expr {1e12 * $slack}]]
+        }
+    }
+}
+if {[llength $misses]} {
+    error "eco: timing misses after routing: [join $misses {, }]"
 }
 report_scan_enable
