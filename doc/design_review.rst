@@ -216,3 +216,70 @@ Second set of cases
      - bound check ``rex_select_checks`` in every bench run, and its
        self-test ``bench-select-selftest``; timed ``bist`` on the final
        netlists at SS and FF (``gate-bench-bist-ss``, ``-ff``)
+
+Layout and release 1.1
+----------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Row
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - L1
+     - With the top's scan segment stitched ahead of tile 0, the top
+       netlist drives tile 0's ``scan_in`` pins from top flip-flops while
+       the RTL drives them from the ports, so ``equiv`` and ``rtl`` fail on
+       16 tile inputs with ``scan_en`` at 0.
+     - serious
+     - The top's segment is stitched after tile 5, so only the
+       ``scan_out`` ports are rewired.
+     - the top's ``equiv`` and ``rtl`` checks; ``scan-shift-top`` through
+       every chain
+   * - L2
+     - The first plan for release 1.1 edited ``rtl/``, the constraints and
+       the bench in place, so a clean checkout could not rebuild release
+       1.0, the shared constraints named registers that the 1.0 netlist
+       lacks, and a resynthesized layout left ``frozen`` no valid start.
+     - serious
+     - ``rtl/``, ``constraints/``, ``tb/``, ``flow/`` and both level
+       configurations stay at release 1.0. The change is a set of patches
+       in ``eco/`` that ``make eco-source`` applies to a copy, the ECO is a
+       stage on the 1.0 databases, and ``signoff/rex_tile_eco.toml`` and
+       ``signoff/rex_top_eco.toml`` carry the same limits, a ``[frozen]``
+       table and the ECO's goals.
+     - ``frozen`` in both ECO sign-offs; the release 1.0 and 1.1 sign-offs
+       from one checkout
+   * - L3
+     - A reset on the wrapper's select register served no function: the
+       controller's select and its enables clear on the first reset edge,
+       so no SRAM is accessed in the one cycle before the wrapper follows,
+       and a reset would add six loads to the frozen tile's reset net.
+     - minor
+     - The wrapper register has no reset and follows the controller's
+       select a cycle later, as the interface page says.
+     - the bench's ``+test=reset`` and ``+test=bist`` (a core reset in
+       mid-march) with the wrapper checks; ``reset-x`` on the ECO'd
+       netlists; the tile's mutant draw on the patched RTL
+   * - L4
+     - Each wrapper register launches its SRAM's inputs on the clock of
+       that SRAM's own leaf, so its path to the SRAM pins can be shorter
+       than the SRAMs' hold time at FF.
+     - serious
+     - The ECO stage repairs hold on the new nets with every release 1.0
+       cell held, adding delay cells where the fast corner calls for them.
+     - the ECO stage's hold report at the SRAM pins; the tile ECO's
+       ``slack`` check at FF; ``gate-bench-bist-ff`` on the ECO'd netlists
+   * - L5
+     - The six new registers are scan flip-flops that release 1.0's chains
+       and chain lists do not hold, so shift would skip them and the
+       chain lists would no longer match the netlist.
+     - serious
+     - The ECO stage stitches each register after the nearest flip-flop
+       on ``clk`` and writes the new scan order and chain list, which the
+       tile's hand-off carries to the top.
+     - ``scan-shift-tile`` and ``scan-shift-top`` on the ECO'd netlists
+       with the new lists
