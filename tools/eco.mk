@@ -95,7 +95,7 @@ eco_top_back_end = STAGE_INPUT=$(1) STAGE_DIR=$(ECO_TOP)/$(2) DESIGN=rex_top SDC
 	TRACKS_TCL=$(PLATFORM_DIR)/openRoad/make_tracks.tcl RC_TCL=$(PLATFORM_DIR)/setRC.tcl \
 	RCX_RULES=$(TOP_RCX_RULES) DONT_USE="$(TOP_DONT_USE)" THREADS=$(THREADS) \
 	LAYOUT_SETTINGS="$(TOP_LAYOUT_SETTINGS)" $(4) $(TOP_PIN) laypnr -exit flow/top/$(3).tcl
-ECO_TOP_COMMAND = $(call eco_top_back_end,$(TOP)/finish/rex_top.odb,eco,eco,ECO_TILE_LEF=$(ECO_TOP_TILE_LEF) \
+ECO_TOP_COMMAND = $(call eco_top_back_end,$(TOP)/finish/rex_top.odb,finish,eco,ECO_TILE_LEF=$(ECO_TOP_TILE_LEF) \
 	KLAYOUT_TECH=$(TOP_KLAYOUT_TECH) CELL_GDS="$(TOP_CELL_GDS)" TILE_GDS=$(ECO_TILE_GDS) PYTHON_EXE=$(PYTHON_EXE))
 
 $(ECO_TOP_TILE_LEF): $(ECO_TILE_VIEWS)/rex_tile.lef $(ECO_TILE)/finish/rex_tile.odb
@@ -104,22 +104,22 @@ $(ECO_TOP_TILE_LEF): $(ECO_TILE_VIEWS)/rex_tile.lef $(ECO_TILE)/finish/rex_tile.
 	$(TOP_PIN) python3 flow/top/pin_obstructions.py --lef $@.lean --gds $(ECO_TILE_GDS) \
 		--tech $(TOP_KLAYOUT_TECH) --cell rex_tile --out $@
 
-$(ECO_TOP)/eco/inputs.stamp: $(TOP)/finish/rex_top.odb $(ECO_TOP_TILE_VIEWS) $(ECO_TILE_GDS) FORCE
+$(ECO_TOP)/finish/inputs.stamp: $(TOP)/finish/rex_top.odb $(ECO_TOP_TILE_VIEWS) $(ECO_TILE_GDS) FORCE
 	@mkdir -p $(@D)
 	@$(TOP_STAMP) $@ --text $(call top_unpinned,$(ECO_TOP_COMMAND)) $(TOP)/finish/rex_top.def flow/top/eco.tcl \
 		flow/top/merge_gds.py $(TOP_BACK_END_SETUP) $(TOP_SDC) $(ECO_TOP_TILE_VIEWS) $(ECO_TILE_GDS)
 
-$(ECO_TOP)/eco/rex_top.odb: $(ECO_TOP)/eco/inputs.stamp
+$(ECO_TOP)/finish/rex_top.odb: $(ECO_TOP)/finish/inputs.stamp
 	$(call top_stage,eco,$(ECO_TOP_COMMAND))
 	@grep -E "^(eco:|merge:)" $(@D)/eco.log
 
-eco_top_view_command = $(call eco_top_back_end,$(ECO_TOP)/eco/rex_top.odb,views,views,CORNERS=$(1))
-ECO_TOP_ABSTRACT_COMMAND = $(call eco_top_back_end,$(ECO_TOP)/eco/rex_top.odb,views,abstract)
+eco_top_view_command = $(call eco_top_back_end,$(ECO_TOP)/finish/rex_top.odb,views,views,CORNERS=$(1))
+ECO_TOP_ABSTRACT_COMMAND = $(call eco_top_back_end,$(ECO_TOP)/finish/rex_top.odb,views,abstract)
 
-$(ECO_TOP)/views/inputs.stamp: $(ECO_TOP)/eco/rex_top.odb FORCE
+$(ECO_TOP)/views/inputs.stamp: $(ECO_TOP)/finish/rex_top.odb FORCE
 	@mkdir -p $(@D)
 	@$(TOP_STAMP) $@ --text $(call top_unpinned,$(ECO_TOP_ABSTRACT_COMMAND) $(call eco_top_view_command,CORNER)) \
-		$(ECO_TOP)/eco/rex_top.def flow/top/views.tcl flow/top/abstract.tcl $(TOP_BACK_END_SETUP) $(TOP_SDC) \
+		$(ECO_TOP)/finish/rex_top.def flow/top/views.tcl flow/top/abstract.tcl $(TOP_BACK_END_SETUP) $(TOP_SDC) \
 		$(ECO_TOP_TILE_VIEWS)
 
 $(ECO_TOP)/views/rex_top.lef: $(ECO_TOP)/views/inputs.stamp
@@ -133,8 +133,8 @@ $(ECO_TOP)/views/rex_top_%.lib: $(ECO_TOP)/views/inputs.stamp
 # netlist, parasitics, constraints, layout and the top's scan segments beside the views
 # The top's own scan segments are those of release 1.0; the tile's chains come with the tile.
 $(ECO_TOP)/views/handoff.txt: $(ECO_TOP)/views/rex_top.lef $(foreach corner,$(TOP_VIEW_CORNERS),$(ECO_TOP)/views/rex_top_$(corner).lib)
-	cp $(ECO_TOP)/eco/rex_top.v $(ECO_TOP)/eco/rex_top.gds $(ECO_TOP)/eco/rex_top.def $(@D)/
-	cp $(foreach corner,$(TOP_VIEW_CORNERS),$(ECO_TOP)/eco/rex_top_$(corner).spef) $(@D)/
+	cp $(ECO_TOP)/finish/rex_top.v $(ECO_TOP)/finish/rex_top.gds $(ECO_TOP)/finish/rex_top.def $(@D)/
+	cp $(foreach corner,$(TOP_VIEW_CORNERS),$(ECO_TOP)/finish/rex_top_$(corner).spef) $(@D)/
 	cp $(TOP)/scan/scan_order.txt $(TOP)/scan/scan_chains.txt $(@D)/
 	cp $(foreach mode,$(TOP_MODES),constraints/rex_top_$(mode).sdc) constraints/rex_top_common.tcl $(@D)/
 	cd $(@D) && sha256sum rex_top.lef rex_top_*.lib rex_top.v rex_top.gds rex_top.def rex_top_*.spef \
@@ -142,10 +142,23 @@ $(ECO_TOP)/views/handoff.txt: $(ECO_TOP)/views/rex_top.lef $(foreach corner,$(TO
 	@mv $@.new $@
 	@echo "eco-top-handoff: $$(wc -l < $@) files in $(@D)"
 
-eco-top: $(ECO_TOP)/eco/rex_top.odb
+eco-top: $(ECO_TOP)/finish/rex_top.odb
 eco-top-views: $(ECO_TOP)/views/rex_top.lef $(foreach corner,$(TOP_VIEW_CORNERS),$(ECO_TOP)/views/rex_top_$(corner).lib)
 eco-top-handoff: $(ECO_TOP)/views/handoff.txt
 eco-all: eco-tile-handoff eco-top-handoff
 
 .PHONY: eco-top eco-top-views eco-top-handoff eco-all
 .PRECIOUS: $(ECO_TOP)/%/inputs.stamp
+
+# equivalence of the ECO'd tile's netlist to the patched RTL, with the patched synthesis's stages as hints
+ECO_TILE_EQ := $(ECO_TILE)/equivalence
+
+$(ECO_TILE_EQ)/synth/stages/hints.lec: $(ECO_TILE)/synth/rex_tile.v
+	$(call synthesis_stages,$(ECO_SYNTH_COMMAND),$(ECO_TILE)/synth/rex_tile.v,$(ECO_TILE_EQ)/synth)
+
+eco-equivalence-tile: $(ECO_TILE)/finish/rex_tile.odb $(ECO_TILE_EQ)/synth/stages/hints.lec
+	@$(PIN) $(EQUIVALENCE) --top rex_tile --work $(ECO_TILE_EQ) --netlist $(ECO_TILE)/finish/rex_tile.v \
+		--rtl $(ECO_TILE_RTL) --lib $(SLOW_LIBS) $(MACRO_LIBS) --clock clk ring_clk \
+		--hints $(ECO_TILE_EQ)/synth/stages --threads $(THREADS) --budget $(EQ_BUDGET)
+
+.PHONY: eco-equivalence-tile
