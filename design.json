@@ -62,6 +62,7 @@
       "+test=workload",
       "+test=virus",
       "+test=bist",
+      "+test=bist_fault",
       "+test=match",
       "+test=images",
       "+test=stall",

@@ -63,6 +63,7 @@
       "+test=workload",
       "+test=virus",
       "+test=bist",
+      "+test=bist_fault",
       "+test=match",
       "+test=images",
       "+test=stall",

@@ -9,7 +9,7 @@ import sys
 sys.path.insert(0, str(pathlib.Path(__file__).resolve().parent))
 
 import rex_dense  # noqa: E402
-from rex_model import (CLASS_SRAMS, ENGINES, MEM_IMAGE, NODE_ALL, NODE_MASTER, REG_BIST_CTRL,  # noqa: E402
+from rex_model import (CLASS_SRAMS, ENGINES, IMAGE_WORDS, MEM_IMAGE, NODE_ALL, NODE_MASTER, REG_BIST_CTRL,  # noqa: E402
                        REG_BIST_RESULT, REG_MEM_ADDR, REG_MEM_CMD, REG_MEM_DATA0, REG_MEM_SEL, REG_STATUS,
                        REGISTERS, TILES, Rules, Top, burst_drop_safe, leftmost_breaks, lower_drop_bound, record_word,
                        ring_header, scan, xorshift_fill, zero_drop_safe)
@@ -63,6 +63,9 @@ ALL_TILES = 0x3F
 # while the stop moves between words 240 and 255.
 ABANDON_WORD = 248
 ABANDON_READS = (239, 255)
+# The SRAM model of the bist_fault run reads this bit of this word as 1 in every class SRAM.
+STUCK_WORD = 90
+STUCK_BIT = 85
 RANGE_STEP = (1 << 24) | 1
 TEXT_TABLE = b"etaoinshrdlucmfw"
 
@@ -580,6 +583,30 @@ def bist():
     return p
 
 
+def bist_fault():
+    # The class SRAM model of this run reads bit STUCK_BIT of word STUCK_WORD as 1, so BIST
+    # must fail every class SRAM and pass the image store and the queue.
+    p = Program("bist_fault", limit_us=60)
+    p.note("BIST, stuck bit")
+    p.ring(NODE_ALL, True, REG_BIST_CTRL, 1)
+    p.wait_cycles(2700)
+    for tile in p.top.tiles:
+        tile.bist_fail = (1 << CLASS_SRAMS) - 1
+        for select in range(CLASS_SRAMS):
+            tile.class_srams[select][STUCK_WORD] = 1 << STUCK_BIT
+    for tile in range(TILES):
+        p.poll(tile, REG_BIST_RESULT, 0x100, 0x100)
+        p.ring(tile, False, REG_BIST_RESULT, comment=f"tile {tile} fails its class SRAMs")
+
+    # read the stuck word and the one below it
+    p.note("stuck word")
+    lane = STUCK_BIT // 16
+    for select in range(CLASS_SRAMS):
+        p.read_word(0, select, STUCK_WORD - 1, lanes=(lane,))
+        p.read_word(0, select, STUCK_WORD, lanes=(lane,))
+    return p
+
+
 def end_rules():
     rules = RuleSet()
     rules.rule(0, "abc", 0)
@@ -661,8 +688,41 @@ def match():
         p.check_history(doc)
         p.send(doc)
         docs.append(doc)
+
+    # run one register case in one engine of tiles 2 to 4
+    # The layout takes about 27 us of ring time a tile, so each of these tiles gets only the
+    # words and class bytes of one case, written while tile 0 scans: a line-1 keep of
+    # register 0 in engine 6 of tile 2, plain starts beside line 1 in engine 7 of tile 3, and
+    # the tail of engine 0 of tile 4 kept by its holder while the next head hands back.
+    p.note("engine cases")
+    texts = rex_dense.RegisterTexts()
+    single = [
+        (2, [(6, 6), (6, 10), (6, 15)], [rex_dense.ORDER[0], rex_dense.BACK], texts.line_case(0, 1)),
+        (3, [(7, 2), (7, 15)], [rex_dense.PLAIN, rex_dense.BACK], texts.plain_case(1)),
+        (4, [(0, 8), (0, 15), (1, 0)], [rex_dense.ORDER[rex_dense.TAIL_REGISTER], rex_dense.HEAD, rex_dense.STEP],
+         texts.tail_case()),
+    ]
+    image = layout.image_words()
+    classes = layout.class_words()
+    for tile, engine_words, members, _ in single:
+        for engine, offset in engine_words:
+            address = IMAGE_WORDS + engine * rex_dense.WORDS + offset
+            p.write_word(tile, MEM_IMAGE, address, image[address])
+        sram = engine_words[0][0] // 2
+        for byte in members:
+            p.write_word(tile, sram, byte, classes[(sram, byte)])
     p.wait(tiles=0x01, timeout=64)
     p.claim_no_drops(docs, drain=3)
+
+    cases = []
+    for tile, _, _, case in single:
+        doc = p.document(tile, 1, raw(texts.document([case])))
+        p.check_history(doc)
+        p.send(doc)
+        cases.append(doc)
+    p.wait(tiles=0x1C, timeout=64)
+    for doc in cases:
+        p.claim_no_drops([doc])
     return p
 
 
@@ -1006,7 +1066,7 @@ def sweep():
     return p
 
 
-RUNS = [workload, virus, bist, match, images, stall, b2b, ring, reset, sweep]
+RUNS = [workload, virus, bist, bist_fault, match, images, stall, b2b, ring, reset, sweep]
 
 
 def leftmost(program):

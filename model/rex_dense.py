@@ -315,11 +315,13 @@ STEP = 0x09
 HEAD = 0x0A
 BACK = 0x0B
 QUIET = 0x0C
+PLAIN = 0x0D
 
 # local states of an engine in the register layout
 HEAD_REGISTERS = [1, 2, 3, 5, 6, 7]
 BACK_START = 6
 LINE0_DRIVER = 7
+PLAIN_STARTER = 8
 HOLDER = 24
 LISTENER = 40
 LINE1_DRIVER = 60
@@ -334,14 +336,15 @@ class RegisterLayout:
     Each register has a starter, a holder and a listener. The first six
     states receive handovers from the engine before, and the tail hands
     over in both directions. Byte ORDER[r] starts register r and also
-    opens head state r + 1. The engines share one layout, so a class word
-    is the same in all four SRAMs and an image word in all eight engines,
-    and the ring writes each value's data registers once.
+    opens head state r + 1, and byte PLAIN starts a plain starter of each
+    register, which no line reaches. The engines share one layout, so a
+    class word is the same in all four SRAMs and an image word in all
+    eight engines, and the ring writes each value's data registers once.
     """
 
     def __init__(self):
         self.local = [0] * ENGINE_STATES
-        self.members = {byte: set() for byte in ORDER + [STEP, HEAD, BACK]}
+        self.members = {byte: set() for byte in ORDER + [STEP, HEAD, BACK, PLAIN]}
         self._place()
 
     def _state(self, state, word, *classes):
@@ -370,6 +373,10 @@ class RegisterLayout:
             self._state(holder, ACCEPT | window(0, 1) | r << REGISTER_SHIFT, STEP, HEAD, *ORDER)
             self._state(holder + 1, START | LISTEN | line | r << REGISTER_SHIFT, ORDER[r])
             self._state(LISTENER + r, ACCEPT | LISTEN | (line ^ GLOBAL_SELECT) | r << REGISTER_SHIFT, ORDER[r])
+
+        # plain starters, one for each register
+        for r in range(8):
+            self._state(PLAIN_STARTER + r, START | ACCEPT | r << REGISTER_SHIFT, PLAIN)
 
         # tail start and reporter
         self._state(TAIL_START, START | TAIL_REGISTER << REGISTER_SHIFT, STEP)
@@ -453,21 +460,43 @@ class RegisterTexts:
             receive = ORDER[s - 1] if s else HEAD
             cases.append([ORDER[mine], QUIET, ORDER[other], STEP, receive])
             cases.append([ORDER[mine], STEP, receive])
+        cases.append(self.tail_case())
         return self._document(cases)
+
+    @staticmethod
+    def tail_case():
+        """The tail's register kept by its holder while the next head hands back."""
+        return [ORDER[TAIL_REGISTER], HEAD, STEP]
 
     def lines(self):
         """A global activation of each register on each line, beside a start of the same register.
 
         An activated starter reports through its holder a cycle later.
         """
-        cases = []
-        for r in range(8):
-            for line in (0, 1):
-                case = [ORDER[r], QUIET, BACK if line else HEAD, ORDER[r]]
-                if line == r % 2:
-                    case.append(STEP)
-                cases.append(case)
+        return self._document(self.line_case(r, line) for r in range(8) for line in (0, 1))
+
+    @staticmethod
+    def line_case(r, line):
+        case = [ORDER[r], QUIET, BACK if line else HEAD, ORDER[r]]
+        if line == r % 2:
+            case.append(STEP)
+        return case
+
+    def plains(self):
+        """Starts of every register while each line is high, which no listener of theirs hears.
+
+        All eight load in one cycle, so register 0 is reported. A register
+        kept by mistake would be the oldest. The first start reports in every
+        engine, so the arbiter takes those records before the line rises.
+        """
+        return self._document(self.plain_case(line) for line in (0, 1))
+
+    @staticmethod
+    def plain_case(line):
+        return [PLAIN] + [QUIET] * (ENGINES + 2) + [BACK if line else HEAD, PLAIN]
+
+    def document(self, cases):
         return self._document(cases)
 
     def documents(self):
-        return [self.order(), self.handovers(), self.reloads(), self.lines()]
+        return [self.order(), self.handovers(), self.reloads(), self.lines(), self.plains()]

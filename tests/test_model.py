@@ -451,6 +451,25 @@ def test_register_lines_keep_the_start_of_an_attempt():
             assert records[(k + 3 + (line == r % 2), e)] == expected
 
 
+def test_register_tail_keeps_its_holder_value_beside_a_handover():
+    texts = rex_dense.RegisterTexts()
+    data = texts.document([texts.tail_case()])
+    records = register_records(data)
+    k = texts.lead
+    for e in range(ENGINES):
+        assert records[(k + 2, e)] == (rex_dense.HOLDER + 2 * rex_dense.TAIL_REGISTER, k)
+
+
+def test_register_plain_starts_report_register_0_beside_each_line():
+    texts = rex_dense.RegisterTexts()
+    records = register_records(texts.plains())
+    length = len(texts.plain_case(0))
+    for k in case_offsets([length, length], texts):
+        for e in range(ENGINES):
+            assert records[(k, e)] == (rex_dense.PLAIN_STARTER, k)
+            assert records[(k + length - 1, e)] == (rex_dense.PLAIN_STARTER, k + length - 1)
+
+
 def test_register_documents_stand_alone_without_drops():
     layout = rex_dense.RegisterLayout()
     rules = Rules(layout.configs())
@@ -505,6 +524,7 @@ def test_bench_rule_sets_and_the_leftmost_condition(generated):
                 breaking.append((label, engines))
     assert breaking == [("match tile 0 image 0", [1, 7]),
                         ("match tile 0 image 1", list(range(ENGINES))),
+                        ("match tile 4 image 1", [0]),
                         ("images tiles 0,1,2,3,4,5 image 0", list(range(ENGINES))),
                         ("images tile 3 image 0", list(range(ENGINES))),
                         ("images tile 4 image 0", list(range(ENGINES))),
