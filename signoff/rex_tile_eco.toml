@@ -132,12 +132,12 @@ reason = "the buffers of the controller's old select tree drive nothing once eac
 
 # the ECO's own bounds
 # The six registers and their inverters, a copy of each select multiplexer that synthesis shared
-# between SRAMs, the buffers that repair puts on the new nets and the fillers in the sites left over,
-# about 10% over the first ECO's 2,638 cells and 2,664 nets.
+# between SRAMs, and the buffers that repair puts on the new nets, about 10% over the first full
+# ECO's 2,008 cells and 5,259 nets. The nets count those that the router moved to make room.
 [[goal]]
 figure = "cells_added"
-max = 2900
+max = 2250
 
 [[goal]]
 figure = "nets_rerouted"
-max = 2950
+max = 5800

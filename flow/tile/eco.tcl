@@ -546,7 +546,7 @@ proc hold_old_cells {value} {
     }
 }
 hold_old_cells 1
-repair_design
+repair_design -slew_margin 30 -cap_margin 20
 repair_timing -setup -setup_margin 5 -skip_cell_moves -skip_placing_again
 repair_timing -hold -hold_margin 5 -skip_cell_moves -skip_placing_again
 hold_old_cells 0
@@ -570,17 +570,6 @@ foreach name [dict keys $touched_nets] {
 global_route -end_incremental -congestion_report_file [file join $stage_dir congestion_repaired.rpt]
 estimate_parasitics -global_routing
 report_scenes "repaired "
-
-# count the new cells and the nets to route
-set added [lmap inst [$block getInsts] { expr {[dict exists $old_cells [$inst getName]] ? [continue] : [$inst getName]} }]
-set output [open [file join $stage_dir added_cells.txt] w]
-puts $output [join $added \n]
-close $output
-set rerouted [lsort [lmap name [dict keys $touched_nets] { expr {[$block findNet $name] eq "NULL" ? [continue] : $name} }]]
-set output [open [file join $stage_dir rerouted_nets.txt] w]
-puts $output [join $rerouted \n]
-close $output
-puts "eco: [llength $added] cells added, [llength $removed] removed besides fillers, [llength $rerouted] nets to route"
 
 # give back the fillers that no new cell covers
 set covered {}
@@ -620,13 +609,58 @@ puts "eco: $restored fillers given back, [llength $given_up] give way to new cel
 set output [open [file join $stage_dir removed_cells.txt] w]
 puts $output [join [concat $removed $given_up] \n]
 close $output
-puts "eco: [llength $added] cells added, [expr {[llength $removed] + [llength $given_up]}] removed with the fillers"
+puts "eco: [expr {[llength $removed] + [llength $given_up]}] cells removed with the fillers"
 
 # route the changed nets in detail
 if {[set moved [restore_old_cells]]} {
     error "eco: $moved release 1.0 cells had moved before detailed routing"
 }
 detailed_route -output_drc [file join $stage_dir eco_drc.rpt] -bottom_routing_layer M2 -top_routing_layer M6
+
+# repair slew and load on extracted wires, routing each round, with every release 1.0 cell locked
+# The copies of a shared cell stand beside their SRAMs, so a functional input that one cell took
+# now spans the tile, and some of those nets broke the slew limit only once routed.
+hold_old_cells 1
+foreach inst [$block getInsts] {
+    if {[dict exists $old_cells [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
+        $inst setPlacementStatus LOCKED
+    }
+}
+repair_routed_timing -rounds 2 -skip_hold -setup_margin 3 \
+    -extract_args [list -ext_model_file $::env(RCX_RULES)] \
+    -design_args [list -slew_margin 10 -cap_margin 10] \
+    -route_args [list -bottom_routing_layer M2 -top_routing_layer M6]
+foreach inst [$block getInsts] {
+    if {[dict exists $old_cells [$inst getName]]} {
+        $inst setPlacementStatus [lindex [dict get $old_cells [$inst getName]] 0]
+    }
+}
+hold_old_cells 0
+if {[set moved [restore_old_cells]]} {
+    error "eco: $moved release 1.0 cells moved or resized in the routed repair"
+}
+
+# count the new cells and the nets that they and the edits touched
+set added {}
+foreach inst [$block getInsts] {
+    if {[dict exists $old_cells [$inst getName]] || [[$inst getMaster] getType] eq "CORE_SPACER"} {
+        continue
+    }
+    lappend added [$inst getName]
+    foreach iterm [$inst getITerms] {
+        if {[$iterm getNet] ne "NULL" && ![[$iterm getNet] isSpecial]} {
+            touch [$iterm getNet]
+        }
+    }
+}
+set output [open [file join $stage_dir added_cells.txt] w]
+puts $output [join $added \n]
+close $output
+set rerouted [lsort [lmap name [dict keys $touched_nets] { expr {[$block findNet $name] eq "NULL" ? [continue] : $name} }]]
+set output [open [file join $stage_dir rerouted_nets.txt] w]
+puts $output [join $rerouted \n]
+close $output
+puts "eco: [llength $added] cells added, [llength $removed] removed besides fillers, [llength $rerouted] nets touched"
 
 # check the routes, then save them ahead of extraction
 set drc_report [file join $stage_dir eco_drc.rpt]
