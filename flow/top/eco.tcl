@@ -46,8 +46,35 @@ set drc_report [file join $stage_dir eco_drc.rpt]
 detailed_route -check_only -output_drc $drc_report
 set violations [count_router_violations $drc_report]
 puts "eco: $violations router violations against the changed tile, [check_wiring] wiring faults"
+
+# route again each top net that meets the tile's new metal, on its own guides, with every cell in place
+set rerouted {}
 if {$violations} {
-    error "eco: $violations top wires meet the changed tile's metal, see $drc_report"
+    set input [open $drc_report]
+    while {[gets $input line] >= 0} {
+        foreach {match name} [regexp -all -inline {net:(\S+)} $line] {
+            if {[$block findNet $name] ne "NULL" && [lsearch -exact $rerouted $name] < 0} {
+                lappend rerouted $name
+            }
+        }
+    }
+    close $input
+    foreach name $rerouted {
+        set net [$block findNet $name]
+        if {[$net getWire] ne "NULL"} {
+            odb::dbWire_destroy [$net getWire]
+        }
+    }
+    set bottom_layer [lindex [split $signal_layers -] 0]
+    set top_layer [lindex [split $signal_layers -] 1]
+    detailed_route -output_drc [file join $stage_dir eco_route_drc.rpt] -bottom_routing_layer $bottom_layer \
+        -top_routing_layer $top_layer
+    detailed_route -check_only -output_drc $drc_report
+    set violations [count_router_violations $drc_report]
+    puts "eco: [llength $rerouted] top nets routed again ([join $rerouted { }]), $violations router violations left"
+    if {$violations} {
+        error "eco: $violations router violations are left against the changed tile, see $drc_report"
+    }
 }
 
 # time every mode at every corner on extracted parasitics, with the new views
@@ -74,7 +101,7 @@ foreach scene [sta::scenes] {
         }
     }
 }
-puts "eco: [llength $misses] timing misses with the changed tile, $cells cells unchanged"
+puts "eco: [llength $misses] timing misses with the changed tile, $cells cells unchanged, [llength $rerouted] nets routed again"
 if {[llength $misses]} {
     error "eco: the changed tile's views call for repairs at the top: [join $misses {, }]"
 }
