@@ -287,17 +287,25 @@ proc path_net {net target} {
 }
 
 # wire every version's inputs to its SRAM's path, and each SRAM's pins to its own versions
+# The inputs are read before any is rewired: a cell kept for one SRAM would otherwise hand its new
+# select to the copies made after it.
+set original_inputs {}
+dict for {name inst} $dependent {
+    set inputs {}
+    foreach iterm [$inst getITerms] {
+        if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+            lappend inputs [list [[$iterm getMTerm] getName] [$iterm getNet]]
+        }
+    }
+    dict set original_inputs $name $inputs
+}
 set rewired 0
 dict for {name targets} $version {
-    set inst [dict get $dependent $name]
     dict for {target cell} $targets {
-        foreach iterm [$inst getITerms] {
-            if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL"} {
-                continue
-            }
-            set net [$iterm getNet]
+        foreach input [dict get $original_inputs $name] {
+            lassign $input terminal net
             set wanted [path_net $net $target]
-            set pin [$cell findITerm [[$iterm getMTerm] getName]]
+            set pin [$cell findITerm $terminal]
             if {[$pin getNet] ne $wanted} {
                 if {[$pin getNet] ne "NULL"} {
                     touch [$pin getNet]
@@ -327,6 +335,8 @@ dict for {wrapper macro} $wrappers {
     }
 }
 puts "eco: $rewired pins rewired"
+source flow/tile/select_paths.tcl
+check_select_paths "eco: after rewiring"
 
 # take out the cells of the old tree, and copies' originals, that drive nothing any more
 set candidates [concat [dict values $tree_cells] [dict values $dependent]]
@@ -612,6 +622,7 @@ close $output
 puts "eco: [expr {[llength $removed] + [llength $given_up]}] cells removed with the fillers"
 
 # route the changed nets in detail
+check_select_paths "eco: after repair"
 if {[set moved [restore_old_cells]]} {
     error "eco: $moved release 1.0 cells had moved before detailed routing"
 }
@@ -663,6 +674,7 @@ close $output
 puts "eco: [llength $added] cells added, [llength $removed] removed besides fillers, [llength $rerouted] nets touched"
 
 # check the routes, then save them ahead of extraction
+check_select_paths "eco: after the routed repair"
 set drc_report [file join $stage_dir eco_drc.rpt]
 detailed_route -check_only -output_drc $drc_report
 lassign [count_violations $drc_report] violations at_notch
