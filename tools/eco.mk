@@ -162,3 +162,11 @@ eco-equivalence-tile: $(ECO_TILE)/finish/rex_tile.odb $(ECO_TILE_EQ)/synth/stage
 		--hints $(ECO_TILE_EQ)/synth/stages --threads $(THREADS) --budget $(EQ_BUDGET)
 
 .PHONY: eco-equivalence-tile
+
+# check that each SRAM of a tile database sees only its own wrapper's select register
+SELECT_CHECK_DB ?= $(ECO_TILE)/finish/rex_tile.odb
+
+eco-select-check:
+	STAGE_INPUT=$(SELECT_CHECK_DB) $(PIN) laypnr -exit flow/tile/select_check.tcl 2>&1 | grep -E "select paths|Error"
+
+.PHONY: eco-select-check
