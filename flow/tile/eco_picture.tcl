@@ -28,10 +28,10 @@ proc draw_pictures {} {
         set group [expr {[string match *select_q* $name] ? 1 : 0}]
         select -type Inst -name [string map {\\ ? [ ? ] ?} $name] -highlight $group
     }
-    set resolution [expr {[ord::dbu_to_microns [[$block getBBox] getDY]] / 1200.0}]
+    set resolution [expr {[ord::dbu_to_microns [[$block getBBox] getDY]] / 800.0}]
     gui::fit
     save_image -resolution $resolution $image.png
     lassign $::env(PICTURE_AREA) x0 y0 x1 y1
-    save_image -area [list $x0 $y0 $x1 $y1] -resolution [expr {($x1 - $x0) / 1200.0}] ${image}_area.png
+    save_image -area [list $x0 $y0 $x1 $y1] -resolution [expr {($x1 - $x0) / 800.0}] ${image}_area.png
 }
 gui::show draw_pictures false
