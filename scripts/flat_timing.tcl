@@ -139,6 +139,8 @@ namespace eval ::block_sdc {
     proc get_ports {args} {
         ::get_pins {*}[lrange $args 0 end-1] [inside [lindex $args end]]
     }
+    # Give the file's own name to info script while it runs, as Tcl's source does, since a
+    # constraints file may find the files it sources beside itself.
     proc source {file} {
         if {[string match /opt/signoff/* $file]} {
             return
@@ -146,7 +148,13 @@ namespace eval ::block_sdc {
         set input [open $file]
         set text [read $input]
         close $input
-        namespace eval ::block_sdc $text
+        set outer [info script]
+        info script $file
+        try {
+            namespace eval ::block_sdc $text
+        } finally {
+            info script $outer
+        }
     }
 }
 proc apply_block_constraints {mode} {
