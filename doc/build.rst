@@ -34,10 +34,26 @@ Commands
    * - ``make handoff``
      - both levels' hand-off views in ``build/handoff/``
    * - ``make signoff``
-     - both levels from an empty build, the sign-off command on each, the
-       own checks (``own-checks``, ``scan-sim``, ``gate-bench``) and the
-       hand-off folder, in about 3.4 hours on 15 cores with 48 GB; give
-       ``RECORD=--record`` to write ``runs/signoff.csv``
+     - release 1.0: both levels from an empty build, the sign-off command on
+       each, the own checks (``own-checks``, ``scan-sim``, ``gate-bench``) and
+       the hand-off folder. The tile's sign-off takes ten cores beside the
+       top's layout and checks on the other five, and the top's sign-off then
+       takes every core. Give ``RECORD=--record`` to write
+       ``runs/signoff.csv``
+   * - ``make signoff-eco``
+     - release 1.1: the release 1.0 layouts, the patched copy
+       (``eco-source``), both ECO stages, the two ECO sign-offs, the own
+       checks on the ECO'd layouts (``eco-scan-sim``, ``eco-gate-bench``,
+       ``eco-gate-bench-timed``, ``eco-own-checks``), with the cores shared
+       as in ``make signoff``
+   * - ``make eco-all``
+     - both ECO stages through their hand-off views in ``build/eco/``
+   * - ``make eco-bench``, ``eco-unit``, ``eco-bench-select-selftest``
+     - the bench, the unit benches and the wrapper select checks' self-test
+       on the patched copy
+   * - ``make eco-select-check``
+     - that each SRAM of a tile database sees only its own wrapper's select
+       register (``SELECT_CHECK_DB``)
    * - ``make -f tools/scan.mk gate-bench-timed``
      - ``bist`` on the final netlists with delays at SS and FF
        (``runs/gate_bench.rst``)

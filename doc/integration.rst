@@ -253,3 +253,38 @@ writes each chain's order to ``scan_order.txt`` in the level's ``views/``.
      - ``ring_clk``
      - 215
      - 1,384
+
+Release 1.1 views
+-----------------
+
+Release 1.1 changes the tile only inside its L: each SRAM wrapper has a
+select register of its own, and the BIST select paths are timed in one cycle.
+Its pins, outline and block-level behaviour are those of release 1.0, so a
+chip built on the 1.0 views takes the 1.1 views without a change of its own.
+``make eco-all`` writes them to ``build/eco/rex_tile/views`` and
+``build/eco/rex_top/views``, the top's with a SHA-256 list (``handoff.txt``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - View
+     - Tile in 1.1
+     - Top in 1.1
+   * - GDS
+     - new, with the ECO's cells and wires
+     - new, streamed with the new tile
+   * - LEF
+     - same pins; obstructions follow the new wires
+     - same as 1.0
+   * - Liberty, SPEF
+     - new, from the ECO'd layout
+     - new, timed with the new tile views
+   * - netlist, DEF
+     - new: six registers, copies of the shared select logic and repair cells
+     - one net routed again over tile 5; cells and connections as in 1.0
+   * - scan order and chain list
+     - new: six flip-flops more, in chains 2, 3, 7, 11 and 14
+     - the top's segments as in 1.0
+   * - SDC
+     - new: no select exception; ``func`` holds the six wrapper registers
+     - same as 1.0
