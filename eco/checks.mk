@@ -1,7 +1,7 @@
 # Release 1.1 own checks: scan, reset, gate-level bench and timed BIST on the ECO's layouts
 # Each runs the patched copy's own scripts from the copy's root, so that they read its bench and RTL.
 
-ECO_CHECK_CPUS ?= 12-14
+ECO_CHECK_CPUS ?= $(SCAN_CPUS)
 ECO_CHECK_WORK := $(abspath $(ECO))/checks
 ECO_CHECK_LEVELS = TILE=$(abspath $(ECO_TILE)) TOP=$(abspath $(ECO_TOP)) \
 	TILE_FINAL=$(abspath $(ECO_TILE)/finish/rex_tile.v) TOP_FINAL=$(abspath $(ECO_TOP)/views/rex_top.v)
