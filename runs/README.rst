@@ -349,6 +349,46 @@ the cause, the fix and the figures before and after.
      - not run
      - every own check passes; ``bist`` at SS with delays: bench passes, 508 violations on disabled SRAMs' data pins
      - ``bist_select.rst``
+   * - release 1.1 tile ECO, first sign-off (working build, before the routed repair)
+     - tile
+     - sign-off, ``SIGNOFF FAIL`` (frozen, electrical, goals, record)
+     - +25.7
+     - 0
+     - +7.8 (FF)
+     - 0
+     - 0 judged markers
+     - 2,008 cells added; 18 pins over the 320 ps slew limit at SS
+     - ``eco.rst``
+   * - release 1.1 tile ECO with the routed repair and the input fix (``7300b51``, release run, ``--record``)
+     - tile
+     - sign-off, whole run, ``SIGNOFF PASS``
+     - +26.5
+     - 0
+     - +8.6 (FF)
+     - 0
+     - 0 judged markers (258 rules)
+     - 1,986 cells added, 5,154 nets rerouted, IR 0.27% VDD, 0.29% VSS
+     - ``eco.rst``, ``signoff/rex_tile_eco.txt``
+   * - release 1.1 top ECO (``7300b51``, release run, ``--record``)
+     - top
+     - sign-off, whole run, ``SIGNOFF OPEN`` (two ``tool:`` rows)
+     - +29.6
+     - 0
+     - +6.9 (FF)
+     - 0
+     - 0 judged markers (258 rules)
+     - no cell added, 2 nets rerouted, IR 1.79% VDD, 1.66% VSS
+     - ``eco.rst``, ``signoff/rex_top_eco.txt``
+   * - release 1.1 own checks on the ECO'd layouts (``7300b51``, release run)
+     - both
+     - own checks, gate-level simulation
+     - +18.7 (flat)
+     - 0
+     - +8.7 (FF, flat)
+     - not run
+     - not run
+     - scan, reset and the eleven gate-level runs pass; ``bist`` at SS and FF with delays: 0 timing-check violations
+     - ``eco.rst``
 
 The tile-routed row is the tile back end's run of the commit that added the
 clock tree and routing stages. Hold before a clock tree is only indicative.

@@ -310,4 +310,89 @@ stage:
 Sign-off and own checks
 -----------------------
 
-The release run's figures follow in this section once it has ended.
+The release run of commit ``7300b51`` (``make signoff-eco RECORD=--record``
+from a clean checkout with an empty build folder) rebuilt the release 1.0
+layouts, both ECO stages and their sign-offs in 1 h 59 min on 15 cores, with
+a peak of 42 GB of memory. The tile's ECO gave the same 1,986 cells as the
+working build.
+
+::
+
+   SIGNOFF PASS rex_tile_eco: 28 passed; not applicable: lock, antenna, rebuilt, levels, faults, record
+   SIGNOFF OPEN rex_top_eco (not signed off): 27 passed; open: placement, macros; not applicable: lock, antenna, rebuilt, faults, record
+
+``lock`` had nothing to compare in that checkout's location; the release
+bars' runs below compared it. ``record`` wrote the figures to
+``runs/signoff.csv``. Excerpts are in ``runs/signoff/rex_tile_eco.txt`` and
+``runs/signoff/rex_top_eco.txt``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - ``rex_tile_eco``
+     - ``rex_top_eco``
+   * - setup, hold
+     - +26.5 ps, +8.6 ps (FF)
+     - +29.6 ps, +6.9 ps (FF)
+   * - ``frozen``
+     - 5 of 5 (pins, pin order, outline, placement)
+     - 9 of 9 (netlist, clock tree, logic, base layers and the rest)
+   * - cells added, removed, moved, resized
+     - 1,986, 17, 0, 0
+     - 0, 0, 0, 0
+   * - nets rerouted (goal)
+     - 5,154 (at most 5,800)
+     - 2 (at most 5)
+   * - ``equiv`` and ``rtl``
+     - 13,066 registers and 84 outputs proved equal to the patched synthesis and RTL
+     - pass, the tiles compared at their pins
+   * - mutants, all and control
+     - 28 of 30, 19 of 20
+     - 28 of 30, 20 of 20
+   * - IR drop, VDD and VSS
+     - 0.27%, 0.29%
+     - 1.79%, 1.66%
+   * - power at virus load
+     - 52.8 mW
+     - 329.0 mW
+
+Under the release bars, ``signoff run --release`` of ``rex_tile_eco`` on
+the same build gave ``SIGNOFF PASS rex_tile_eco: 30 passed``, with ``lock``
+compared and every ``record`` figure within 2% (excerpt in
+``runs/signoff/rex_tile_eco.release.txt``). The same run of ``rex_top_eco`` had not ended when this was written; its record run ended ``SIGNOFF OPEN`` on the two ``tool:`` rows, which the release bars fail.
+
+The own checks of the same run on the ECO'd layouts:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Result
+   * - scan shift, tile and top
+     - all 16 chains traced against the new lists and shifted
+   * - four-state reset, RTL, tile and top
+     - pass
+   * - the eleven gate-level runs on both netlists
+     - pass
+   * - ``bist`` with SS delays
+     - pass; 9,263 timing-check violations, none after 20 ns outside the
+       synchronizers' first stages (release 1.0's netlists: 508)
+   * - ``bist`` with FF delays, and its self-test with unshifted clocks
+     - pass; the self-test fails the run as it must
+   * - SLVT share, channels, utilization over the L
+     - tile 7.0%, top 0.9%; channels 9.9 um, spine 11.6 um; 65.0%
+   * - IR at 1.25 times virus power
+     - 2.57% VDD, 2.43% VSS, within 3%
+   * - flat timing, port skew, clock slew
+     - pass after the fix below: setup +18.7 ps at SS, hold +8.7 ps at FF;
+       skew at the tile ports at most 13.0 ps
+
+Flat timing stopped in the release run with ``couldn't open
+"scripts/rex_tile_common.tcl"``: the flat timing script reads a tile's
+constraints as text, so ``info script`` named the script itself, and the
+patched constraints, which source their common file from beside themselves,
+looked in the wrong folder. The script now sets ``info script`` while a
+constraints file runs (``cb6f774``), and the flat, port skew and clock slew
+checks were run again on the release build. Their first rerun was killed for
+memory while the tile's release-bar run was going, and the second ran alone.
