@@ -360,7 +360,7 @@ bars' runs below compared it. ``record`` wrote the figures to
 Under the release bars, ``signoff run --release`` of ``rex_tile_eco`` on
 the same build gave ``SIGNOFF PASS rex_tile_eco: 30 passed``, with ``lock``
 compared and every ``record`` figure within 2% (excerpt in
-``runs/signoff/rex_tile_eco.release.txt``). The same run of ``rex_top_eco`` had not ended when this was written; its record run ended ``SIGNOFF OPEN`` on the two ``tool:`` rows, which the release bars fail.
+``runs/signoff/rex_tile_eco.release.txt``). The same run of ``rex_top_eco`` had not ended at landing, 61 minutes in. By then it had failed ``macros`` on its ``tool:`` row, since the release bars fail every open item, and passed the 24 other checks that it had finished (``lock``, ``lvs``, ``drc``, ``slack``, ``frozen`` and ``mutants`` among them); ``ir``, ``routing``, ``placement``, ``goals`` and ``record`` were still running or waiting.
 
 The own checks of the same run on the ECO'd layouts:
 
